@@ -465,10 +465,12 @@ Floorplan
 
 Node: a rectangle of 1.6:1 to 1.8:1, long edge vertical, at 53% utilization
 (cells, taps and macros over the core), fixed at RTL freeze from the
-measured cell area. The trial outline is 90.072 x 153.36 um. At the trial
-placement the node holds 5,531 um2 of cells and 4,213 um2 of macros, 75% of
-that core, so 53% needs a core of about 18,400 um2, about 105 x 178 um at
-1.7:1 (see `Lane count`_). Its four macros stand
+measured placed area. The frozen RTL places 5,588 um2 of cells and taps
+and 4,213 um2 of macros, so 53% needs a core of about 18,440 um2. The
+outline is 106.704 x 181.44 um (1.70:1), with the core 1.296 um inside the
+die at east and west and 2.16 um at north and south, which keeps the core
+edges on the 0.054 um site and the 0.048 um M4 pitch and gives 53.2%
+(see `Lane count`_ and `RTL freeze`_). Its four macros stand
 in two columns against the outer edge, CH0 over RS0 and CH1 over RS1,
 pins facing the spine. The logic fills the band between the macros and the
 spine edge, lanes near the macros, estimate store and chain registers near
@@ -522,6 +524,14 @@ the planned 24,000, and the comparison is kept in the run records.
 still has about twice as many: the mapping that meets 904.2 ps (the area
 script of ABC, whose cells are small and many) costs cells, and the lanes
 and the residual path hold three quarters of the cell area.
+
+RTL freeze
+----------
+
+The RTL is frozen with the node outline above. After the freeze an RTL
+change needs a reason from a report, a review finding or a failing test,
+and the run records name that reason. The trial outline before the freeze
+was 90.072 x 153.36 um, at 75.3%.
 
 Cells and threshold voltages
 ----------------------------

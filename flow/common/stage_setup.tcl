@@ -10,3 +10,7 @@ foreach line [split [read $constraints] "\n"] {
   }
 }
 close $constraints
+
+# clock wires are estimated on M5, where the tree is routed, and not at the
+# platform's average of all layers
+set_wire_rc -clock -layer M5

@@ -42,10 +42,11 @@ export VERILOG_TOP_PARAMS = LANES $(LANES)
 endif
 
 # floorplan
-# 1.70:1, with the core edges on the 0.054 um site and the 0.048 um M4
-# pitch, so the memories, flush with them, keep their pins on track
-export DIE_AREA = 0 0 90.072 153.36
-export CORE_AREA = 1.296 2.16 88.776 151.2
+# 1.70:1 at 53% utilization, with the core edges on the 0.054 um site and
+# the 0.048 um M4 pitch, so the memories, flush with them, keep their pins
+# on track
+export DIE_AREA = 0 0 106.704 181.44
+export CORE_AREA = 1.296 2.16 105.408 179.28
 export NODE_PIN_ORDER = $(NODE_DIR)/pin_order.txt
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(NODE_DIR)/macros.tcl
@@ -56,8 +57,15 @@ export POST_PDN_TCL = $(NODE_DIR)/pins.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
+export SCAN_CHAINS = {clk scan_in[0] scan_out[0]} {clk scan_in[1] scan_out[1]} \
+                     {clk scan_in[2] scan_out[2]} {clk scan_in[3] scan_out[3]} \
+                     {clk scan_in[4] scan_out[4]} {clk scan_in[5] scan_out[5]} \
+                     {clk scan_in[6] scan_out[6]} {clk scan_in[7] scan_out[7]}
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/connect_supplies.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export SKIP_REPORT_METRICS = 1
 
+# clock tree, routing and finishing
+include $(NODE_DIR)/late.mk
