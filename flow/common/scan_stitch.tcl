@@ -98,6 +98,20 @@ proc serpentine {members} {
   return $order
 }
 
+# the flow buffers ports before the chains exist, so the scan ports get
+# their buffers here, placed at the pin and legalized with the rest
+proc port_buffer {block port name} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  set core [$block getCoreArea]
+  set box [$port getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # a chain must not end on a synchronizer's first stage
 proc last_stage_allowed {inst} {
   return [expr {![string match *meta* [$inst getName]]}]
@@ -143,6 +157,7 @@ dict for {clock members} $flops {
     set order [concat [lreplace $order $end $end] [list $tail]]
 
     # chain input
+    regexp {\[([0-9]+)\]} $output -> index_name
     set out_port [$block findBTerm $output]
     if {$out_port eq "NULL"} {
       error "scan stitch: no port $output"
@@ -161,6 +176,12 @@ dict for {clock members} $flops {
     }
 
     # links
+    if {$input ne "-"} {
+      set buffer [port_buffer $block $in_port scan_in_buffer_$index_name]
+      [$buffer findITerm A] connect $head
+      set head [odb::dbNet_create $block scan_in_buffered_$index_name]
+      [$buffer findITerm Y] connect $head
+    }
     set previous $head
     foreach inst $order {
       set scan_input [$inst findITerm SI]
@@ -169,10 +190,14 @@ dict for {clock members} $flops {
       set previous [output_net $inst]
     }
 
-    # the output port leaves its tie cell for the last flop
+    # the output port leaves its tie cell for the last flop's buffer
     set old [$out_port getNet]
     $out_port disconnect
-    $out_port connect $previous
+    set buffer [port_buffer $block $out_port scan_out_buffer_$index_name]
+    [$buffer findITerm A] connect $previous
+    set buffered [odb::dbNet_create $block scan_out_buffered_$index_name]
+    [$buffer findITerm Y] connect $buffered
+    $out_port connect $buffered
     if {$old ne "NULL" && $old ne $head && [llength [$old getBTerms]] == 0} {
       set loads 0
       set ties {}

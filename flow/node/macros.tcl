@@ -31,10 +31,15 @@ set column_width [expr {[[$rs0 getMaster] getWidth] / double($dbu)}]
 set rs_height [expr {[[$rs0 getMaster] getHeight] / double($dbu)}]
 set east [expr {$west + $column_width + $channel}]
 
+# CH's lowest read pin is 0.048 um above its edge, so CH stands 0.96 um
+# (20 M4 tracks) above RS, whose M4 obstruction would otherwise leave that
+# pin's wire short of its spacing
+set stack [expr {$south + $rs_height + 0.96}]
+
 foreach {inst x y} [list $rs0 $west $south \
-                         $ch0 $west [expr {$south + $rs_height}] \
+                         $ch0 $west $stack \
                          $rs1 $east $south \
-                         $ch1 $east [expr {$south + $rs_height}]] {
+                         $ch1 $east $stack] {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
   $inst setPlacementStatus FIRM
 }

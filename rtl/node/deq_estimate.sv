@@ -261,15 +261,17 @@ module deq_estimate #(
   // row loop: the update of row i is written at most 16 cycles after the same
   // user was selected for the dot product of row i. The check waits for the
   // first reset, because a netlist around this node can start from any state.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
   end
-`endif
 
   for (genvar m = 0; m < LANES; m++) begin : g_loop_member
     for (genvar k = 0; k < 8; k++) begin : g_loop_user
@@ -291,9 +293,7 @@ module deq_estimate #(
           end else if (age != '0) begin
             age <= age + 5'd1;
           end
-`ifndef SYNTHESIS
           row_loop : assert (!reset_seen || age < 5'd15 || written);
-`endif
         end
       end
     end

@@ -2,6 +2,7 @@ module deq_mbist (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         request,
   input  logic         start,
   input  logic [127:0] ch0_rdata,
   input  logic [127:0] ch1_rdata,
@@ -33,9 +34,13 @@ module deq_mbist (
   logic [1:0] check_bit;
   logic       finish;
 
+  // the gate opens on every request, taken or refused, because the start
+  // decision depends on the chain and load inputs and arrives too late for
+  // the gate's early clock. A refused request clocks an idle engine, which
+  // holds its state.
   deq_clock_gate u_bist_gate (
     .clk       (clk),
-    .enable    (start || busy),
+    .enable    (request || busy),
     .test_mode (test_mode),
     .rst_n     (rst_n),
     .gated_clk (bist_clk)

@@ -85,6 +85,7 @@ module deq_node #(
   logic                   ch_conflict;
   logic                   rs_conflict;
 
+  logic                   bist_request;
   logic                   bist_start;
   logic                   bist_busy;
   logic                   bist_next;
@@ -302,6 +303,7 @@ module deq_node #(
     .clk       (clk),
     .rst_n     (reset_n),
     .test_mode (test_mode),
+    .request   (bist_request),
     .start     (bist_start),
     .ch0_rdata (ch0_rdata),
     .ch1_rdata (ch1_rdata),
@@ -337,6 +339,7 @@ module deq_node #(
     .load_conflict (ch_conflict || rs_conflict),
     .unit_done     (stage_drained),
     .rpwr_sum      (rpwr_sum),
+    .bist_request  (bist_request),
     .bist_start    (bist_start)
   );
 

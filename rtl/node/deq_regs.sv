@@ -17,6 +17,7 @@ module deq_regs #(
   input  logic        load_conflict,
   input  logic        unit_done,
   input  logic [40:0] rpwr_sum,
+  output logic        bist_request,
   output logic        bist_start
 );
 
@@ -31,7 +32,6 @@ module deq_regs #(
 
   logic        access;
   logic        write;
-  logic        bist_request;
   logic        bist_refused;
   logic        conflict_seen;
   logic [31:0] units;
