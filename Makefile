@@ -50,12 +50,17 @@ NODE_FLOORPLAN := $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/node/pins.tcl \
 TOP_CONFIG := $(ROOT)/flow/top/config.mk $(ROOT)/constraints/deq_top.sdc $(COMMON)
 TOP_FLOORPLAN := $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/top/pins.tcl \
   $(ROOT)/flow/top/macros.tcl $(ROOT)/flow/top/pdn.tcl
+TOP_LATE := $(ROOT)/flow/top/late.mk $(ROOT)/flow/top/post_cts.tcl $(ROOT)/flow/top/final_rc.tcl
+
+PLACE_HOOKS := $(ROOT)/flow/common/post_global_place.tcl $(ROOT)/flow/common/scan_stitch.tcl
+CTS_HOOKS := $(ROOT)/flow/common/pre_cts.tcl $(ROOT)/flow/common/post_cts.tcl
+NODE_LATE := $(ROOT)/flow/node/late.mk
 
 CHECK := $(ROOT)/flow/common/check_flow.tcl
 REPORT := $(ROOT)/flow/common/report_place.tcl
 IMAGE := $(ROOT)/flow/common/layout_image.py
 
-.PHONY: node-synth node-floorplan node-global-place node-place node-report node-abstract \
+.PHONY: node-synth node-floorplan node-global-place node-place node-cts node-grt node-route node-final node-report node-abstract \
   node-image top-synth top-floorplan top-place top-report top-image ci-flow check-selftest \
   lanes-trial pin-order
 
@@ -72,25 +77,47 @@ node-floorplan: node-synth
 node-global-place: node-floorplan
 	$(STAGE) $(NODE_STAMPS)/global_place \
 	  "$(NODE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp" \
-	  $(NODE_STAMPS)/floorplan $(NODE_CONFIG)
+	  $(NODE_STAMPS)/floorplan $(NODE_CONFIG) $(PLACE_HOOKS)
 
 node-place: node-global-place
 	$(STAGE) $(NODE_STAMPS)/place \
 	  "$(NODE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
 	  $(NODE_STAMPS)/global_place $(NODE_CONFIG)
 
+node-cts: node-place
+	$(STAGE) $(NODE_STAMPS)/cts "$(NODE_ORFS) do-4_1_cts do-4_cts" \
+	  $(NODE_STAMPS)/place $(NODE_LATE) $(CTS_HOOKS)
+
+node-grt: node-cts
+	$(STAGE) $(NODE_STAMPS)/grt "$(NODE_ORFS) do-5_1_grt" \
+	  $(NODE_STAMPS)/cts $(NODE_LATE)
+
+node-route: node-grt
+	$(STAGE) $(NODE_STAMPS)/route \
+	  "$(NODE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(NODE_STAMPS)/grt $(NODE_LATE)
+
+node-final: node-route
+	$(STAGE) $(NODE_STAMPS)/final "$(NODE_ORFS) do-finish do-gds" \
+	  $(NODE_STAMPS)/route $(NODE_LATE)
+
 node-report: node-place
 	$(STAGE) $(NODE_STAMPS)/report \
 	  "REPORT_STAGE=3_place REPORT_MODE=func $(NODE_ORFS) run RUN_SCRIPT=$(REPORT) RUN_LOG_NAME_STEM=report_place" \
 	  $(NODE_STAMPS)/place $(REPORT)
 
-# views of the placed node for the top, one corner a session
-node-abstract: node-place
+# views of the routed node for the top, one corner a session. NODE_VIEWS=early
+# takes them from the placed node, which serves the top's synthesis in CI.
+NODE_VIEWS ?= final
+VIEW_STAGE := $(if $(filter early,$(NODE_VIEWS)),3_place,6_final)
+VIEW_SOURCE := $(if $(filter early,$(NODE_VIEWS)),place,final)
+
+node-abstract: node-$(VIEW_SOURCE)
 	$(STAGE) $(BUILD)/node/stamps/abstract \
 	  "mkdir -p $(ABSTRACT) && for corner in slow fast typical; do \
-	     ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(ABSTRACT) $(call orfs,node,) run \
+	     ABSTRACT_STAGE=$(VIEW_STAGE) ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(ABSTRACT) $(call orfs,node,) run \
 	       RUN_SCRIPT=$(ROOT)/flow/node/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done" \
-	  $(BUILD)/node/stamps/base/place $(ROOT)/flow/node/abstract.tcl
+	  $(BUILD)/node/stamps/base/$(VIEW_SOURCE) $(ROOT)/flow/node/abstract.tcl
 
 node-image: node-place
 	IMAGE_STAGE=3_place IMAGE_BOXES=$(NODE_RESULTS)/3_place.boxes $(NODE_ORFS) run \
@@ -131,7 +158,39 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(STAGE) $(TOP_STAMPS)/place \
 	  "$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
-	  $(TOP_STAMPS)/floorplan $(TOP_CONFIG)
+	  $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(PLACE_HOOKS) $(ROOT)/flow/top/post_global_place.tcl
+
+top-cts: top-place
+	$(STAGE) $(TOP_STAMPS)/cts "$(TOP_ORFS) do-4_1_cts do-4_cts" \
+	  $(TOP_STAMPS)/place $(TOP_LATE) $(CTS_HOOKS)
+
+top-grt: top-cts
+	$(STAGE) $(TOP_STAMPS)/grt "$(TOP_ORFS) do-5_1_grt" \
+	  $(TOP_STAMPS)/cts $(TOP_LATE)
+
+top-route: top-grt
+	$(STAGE) $(TOP_STAMPS)/route \
+	  "$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(TOP_STAMPS)/grt $(TOP_LATE)
+
+# the node's GDS is merged into the top's
+top-final: top-route
+	$(STAGE) $(TOP_STAMPS)/final "$(TOP_ORFS) do-finish do-gds" \
+	  $(TOP_STAMPS)/route $(TOP_LATE) $(NODE_RESULTS)/6_final.gds
+
+top-late-report: top-final
+	$(STAGE) $(TOP_STAMPS)/late_report \
+	  "for stage in 4_cts 5_1_grt 6_final; do \
+	     REPORT_STAGE=\$$stage $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/report_late.tcl \
+	       RUN_LOG_NAME_STEM=report_\$$stage || exit 1; done" \
+	  $(TOP_STAMPS)/final $(ROOT)/flow/top/report_late.tcl
+
+# feed points of the bumps, written into the sign-off configuration
+top-bumps: top-floorplan
+	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(ROOT)/signoff/deq_top.toml \
+	  openroad -exit -no_init -no_splash $(ROOT)/flow/top/bumps.tcl
+
+.PHONY: top-cts top-grt top-route top-final top-late-report top-bumps
 
 top-report: top-place
 	$(STAGE) $(TOP_STAMPS)/report \
@@ -143,6 +202,20 @@ top-image: top-place
 	  RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes
 	klayout -zz -r $(IMAGE) -rd boxes=$(TOP_RESULTS)/3_place.boxes -rd png=$(ROOT)/runs/top_place.png -rd width=300 \
 	  -rd show="die macro logic flop buffer M9"
+
+# the node's feed points, where the top's M7 straps cross its M6 straps
+node-feed-points: top-floorplan node-floorplan
+	FEED_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_NODE_ODB=$(NODE_RESULTS)/2_floorplan.odb \
+	  FEED_TOML=$(ROOT)/signoff/deq_node.toml \
+	  openroad -exit -no_init -no_splash $(ROOT)/flow/node/feed_points.tcl
+
+# both levels to GDS, the generated supply tables, then the sign-off command
+# on the node and the top and the project's own checks
+signoff: top-final node-abstract top-bumps node-feed-points
+	git diff --exit-code signoff/deq_node.toml signoff/deq_top.toml
+	scripts/signoff_all.sh
+
+.PHONY: node-feed-points signoff
 
 # project checks
 include scripts/checks.mk

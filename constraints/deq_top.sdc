@@ -101,6 +101,14 @@ set_input_delay {*}$on_ctl -min 0.0 -add_delay $scan_controls
 set_output_delay {*}$on_ctl -max [expr {0.4 * $ctl_period}] [get_ports {scan_out[8]}]
 set_output_delay {*}$on_ctl -min 0.0 [get_ports {scan_out[8]}]
 
+# flow mode only: scan_en and test_mode are held by case analysis in both
+# sign-off modes, so no path starts at them there. The flow leaves them free
+# for the hold repair of the shift paths, and this keeps it from repairing
+# their die-long nets to the core clock.
+if {$mode eq "flow"} {
+  set_false_path -from $scan_controls
+}
+
 # resets
 set_input_delay {*}$on_clk 0.0 [get_ports rst_n]
 set_input_delay {*}$on_ctl 0.0 [get_ports ctl_rst_n]

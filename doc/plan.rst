@@ -478,10 +478,12 @@ the pins. The chain, load, register and residual power pins sit on the
 spine edge with chain-in and chain-out bits interleaved along one stretch,
 so that a hop is one node pitch in both columns, mirrored or not.
 
-Top: two columns of four nodes around a spine about 40 um wide, right
-column mirrored (MY), channels between nodes at most 10 um. The trial die
-is 225 x 650 um; it follows the node's outline at RTL freeze. Entry, exit, ports and the register bridge sit at the north
-end; spine stages sit midway between neighbouring nodes.
+Top: two columns of four nodes around the spine, right column mirrored
+(MY), with the columns flush with the core edges and 2.304 um channels
+between nodes (at most 10 um). The die is 275 x 775 um, which leaves a
+spine of 59.4 um and fits the 50 um bump grid with 12.5 um at each edge.
+Entry, exit, ports and the register bridge sit at the north end, and spine
+stages sit midway between neighbouring nodes.
 
 Node signals use M1 to M6, the top's M1 to M7. M8 and M9 carry power only.
 

@@ -323,7 +323,8 @@ if {[llength $plain]} {
   ok scan_flops $figure
 }
 
-# chains, traced from each scan input through buffers and inverters
+# chains, traced from each scan input through buffers and inverters, of
+# which hold repair can put dozens on one link
 proc scan_sinks {net depth} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -342,7 +343,7 @@ proc scan_sinks {net depth} {
       lappend found si $iterm
     } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
       lappend found block [$inst findITerm scan_out\[$bit\]]
-    } elseif {$depth < 4 && [regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {$depth < 64 && [regexp {^(BUF|INV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[scan_sinks [$output getNet] [expr {$depth + 1}]]

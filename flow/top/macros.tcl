@@ -1,6 +1,5 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
 
 set nodes {}
 foreach inst [$block getInsts] {
@@ -12,19 +11,24 @@ if {[lsort [dict keys $nodes]] ne {u_node0 u_node1 u_node2 u_node3 u_node4 u_nod
   error "expected deq_node instances u_node0 to u_node7, found [dict keys $nodes]"
 }
 
-# two columns around the spine with their pins facing it. Rows of nodes
-# stand on a 0.192 um pitch, which puts every node pin on the top's M4 and
-# M6 tracks.
-set spine 40.0
+# two columns flush with the core's west and east edges, pins facing the
+# spine between them. Rows of nodes stand on a 0.192 um pitch, which puts
+# every node pin on the top's M4 and M6 tracks.
 set channel 2.16
 set south 1.92
 set node_master [[dict get $nodes u_node0] getMaster]
 set width [expr {[$node_master getWidth] / double($dbu)}]
 set height [expr {[$node_master getHeight] / double($dbu)}]
 set pitch [expr {ceil(($height + $channel) / 0.192 - 1e-6) * 0.192}]
-set span [expr {2 * $width + $spine}]
-set west [expr {floor(([$die dx] / double($dbu) - $span) / 2 / 0.048) * 0.048}]
-set east [expr {$west + $width + $spine}]
+set core [$block getCoreArea]
+set west [expr {[$core xMin] / double($dbu)}]
+set east [expr {[$core xMax] / double($dbu) - $width}]
+if {$east - $west - $width < 20.0} {
+  error "the spine is [expr {$east - $west - $width}] um wide between the node columns"
+}
+if {$south + 3 * $pitch + $height > [$core yMax] / double($dbu)} {
+  error "four node pitches do not fit the core's height"
+}
 
 # ring order, down the west column and up the mirrored east column
 for {set row 0} {$row < 4} {incr row} {

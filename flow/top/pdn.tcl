@@ -12,10 +12,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
 
-# M8 and M9 pairs are centred 25 um apart, from x = 12.5 um and y = 25 um.
+# M8 and M9 pairs are centred 25 um apart, from x = 12.5 um and y = 12.5 um.
 # A bump (50 um pitch, VDD and VSS alternating) lands on every other pair,
 # whose two straps both lie under its 16 um pad.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 22.32
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 9.82
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 9.82
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -1,0 +1,23 @@
+# repair margins
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
+export TNS_END_PERCENT = 100
+
+# the stock stage reports time paths from every register, which does not
+# end once the clock gates' test enable is free, so report_late.tcl reports
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# The nodes take a macro tree of their own, and the tree builder delays the
+# top's register tree by the clk insertion delay in the nodes' Liberty
+# views, so that the spine's flops are clocked with the nodes' own flops.
+# The top's hook after the tree walks the scan chains again by clock leaf
+# and then runs the shared one.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl
+export ADDITIONAL_GDS = $(NODE_GDS)
