@@ -50,7 +50,8 @@ NODE_FLOORPLAN := $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/node/pins.tcl \
 TOP_CONFIG := $(ROOT)/flow/top/config.mk $(ROOT)/constraints/deq_top.sdc $(COMMON)
 TOP_FLOORPLAN := $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/top/pins.tcl \
   $(ROOT)/flow/top/macros.tcl $(ROOT)/flow/top/pdn.tcl
-TOP_LATE := $(ROOT)/flow/top/late.mk $(ROOT)/flow/top/post_cts.tcl $(ROOT)/flow/top/final_rc.tcl
+TOP_LATE := $(ROOT)/flow/top/late.mk $(ROOT)/flow/top/post_cts.tcl $(ROOT)/flow/top/final_rc.tcl \
+  $(ROOT)/flow/top/repair_limits.tcl
 
 PLACE_HOOKS := $(ROOT)/flow/common/post_global_place.tcl $(ROOT)/flow/common/scan_stitch.tcl
 CTS_HOOKS := $(ROOT)/flow/common/pre_cts.tcl $(ROOT)/flow/common/post_cts.tcl
@@ -119,10 +120,10 @@ node-abstract: node-$(VIEW_SOURCE)
 	       RUN_SCRIPT=$(ROOT)/flow/node/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done" \
 	  $(BUILD)/node/stamps/base/$(VIEW_SOURCE) $(ROOT)/flow/node/abstract.tcl
 
-node-image: node-place
-	IMAGE_STAGE=3_place IMAGE_BOXES=$(NODE_RESULTS)/3_place.boxes $(NODE_ORFS) run \
+node-image: node-final
+	IMAGE_STAGE=6_final IMAGE_BOXES=$(NODE_RESULTS)/6_final.boxes $(NODE_ORFS) run \
 	  RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes
-	klayout -zz -r $(IMAGE) -rd boxes=$(NODE_RESULTS)/3_place.boxes -rd png=$(ROOT)/runs/node_place.png -rd width=360
+	klayout -zz -r $(IMAGE) -rd boxes=$(NODE_RESULTS)/6_final.boxes -rd png=$(ROOT)/runs/node_final.png -rd width=360
 
 # node through global placement, then the flow's own checks
 ci-flow: node-global-place

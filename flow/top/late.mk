@@ -1,6 +1,8 @@
 # repair margins
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+# 10 ps at the top, where the 11,800 hold buffers of a 20 ps margin did not
+# fit the tool's buffer limit
+export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
 
 # the stock stage reports time paths from every register, which does not
@@ -17,6 +19,9 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(COMMON_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/repair_limits.tcl
 
 # finishing
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/final_rc.tcl

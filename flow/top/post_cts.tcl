@@ -168,4 +168,5 @@ foreach line $report {
 }
 close $listing
 
+source [file join [file dirname [info script]] repair_limits.tcl]
 source [file join [file dirname [info script]] .. common post_cts.tcl]
