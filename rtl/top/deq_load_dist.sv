@@ -347,8 +347,22 @@ module deq_load_dist (
   assign all_ld_ready = row_ready[0];
 
   // the load bus has no stall, so a beat must never meet a node that is not ready
+  // the check waits for the first reset, because a gate-level run can
+  // start this block from any state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ((ld_valid & ~ld_ready) == 8'd0);
     end
   end

@@ -63,6 +63,20 @@ module deq_residual_power (
     assign arrive_sum[node] = line_sum[ROW];
   end
 
+  // the check waits for the first reset, because a gate-level run can
+  // start this block from any state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // block sums
   // a node's reports alternate between two accumulators, so the reports of
   // the next block can start before the last node has reported this one
@@ -100,7 +114,7 @@ module deq_residual_power (
 
     // reports of one block are a node pass apart
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && reset_seen) begin
         assert ((hit[parity] & (hit[parity] - 8'd1)) == 8'd0);
       end
     end

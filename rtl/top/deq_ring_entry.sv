@@ -145,8 +145,22 @@ module deq_ring_entry (
     end
   end
 
+  // the check waits for the first reset, because a gate-level run can
+  // start this block from any state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (ring_units <= 5'(RING_UNITS));
     end
   end

@@ -76,8 +76,22 @@ module deq_spine_stage #(
     took_data       <= in_data;
   end
 
+  // the check waits for the first reset, because a gate-level run can
+  // start this block from any state
+  logic reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && took_into_empty) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && took_into_empty) begin
       assert (out_valid && out_data == took_data);
     end
   end
