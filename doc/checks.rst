@@ -32,6 +32,12 @@ the project root.
    * - ``checks-selftest``
      - ``scripts/selftest.sh``
      - placed node and top databases
+   * - ``check-scan-shift``
+     - ``scripts/scan_shift.sh``, ``tb/scan_shift_tb.sv``
+     - final netlists and chain lists of both levels
+   * - ``check-flat-timing``
+     - ``scripts/flat_timing.sh``, ``scripts/flat_timing.tcl``
+     - final netlists and parasitics of both levels
 
 The databases default to ``3_place.odb`` of each level's base variant.
 ``CHECK_NODE_ODB`` and ``CHECK_TOP_ODB`` select another stage, for example
@@ -221,3 +227,28 @@ outcome, including a database that cannot be broken, fails the self-test.
    * - ``reset_x_no_clk_reset``
      - ``rst_n`` never asserted (lowered mode)
      - ``FAIL`` naming ``s_axis_load_tready``
+
+Scan shift
+----------
+
+``scan_shift.sh`` simulates a netlist in Icarus Verilog with ``scan_en``
+and ``test_mode`` at 1 and both resets held, with cell models written at
+run time from the kit's typical Liberty. Every chain is filled and flushed
+with a pseudo-random pattern, and passes only when ``scan_out`` shows the
+pattern delayed by exactly the chain's length from the flow's
+``scan_chains.txt``, with the polarity that the netlist gives (every SDFH
+link inverts once, as the flop has only QN) and no unknown value. Before the
+simulation each chain is traced through the netlist and must agree with
+the list. At the top, chains 0 to 7 are traced through all eight nodes,
+and ``clk`` and ``ctl_clk`` shift in turn, so that a flop on the wrong
+clock breaks its chain. By default only the shift cone is simulated, which
+leaves every flop's D and every clock gate's enable floating, so a flop
+that is not in shift turns unknown; ``--full`` simulates the whole netlist.
+
+``scan_shift.sh --selftest`` (``make check-scan-shift
+SCAN_SHIFT_LEVELS=selftest``) runs the node once clean and then on broken
+inputs: a missing netlist, a chain list naming a port that does not exist,
+a chain listed one flop too long, the last flop of one chain fed from
+another chain and a one-second time limit. Each must fail with its own
+message.
+

@@ -4,10 +4,13 @@ Run table
 Setup at the slow corner (SS 0.63 V 100 C) with 5% derates, 27 ps setup
 uncertainty and parasitics estimated from placement, ideal clocks; hold at
 the fast corner for reference only (no hold repair runs before the clock
-tree). Area is cell area without macros. Every run is at the trial
-floorplans (node 90.072 x 153.36 um, top 225 x 650 um). DRC has not been
-run on any of them. Records: :doc:`placement` and, for the bench, coverage
-and mutants, :doc:`function`.
+tree). Area is cell area without macros. The placement runs are at the
+trial floorplans (node 90.072 x 153.36 um, top 225 x 650 um) and were not
+checked for DRC. The routed runs are at the frozen outlines (node
+106.704 x 181.44 um, top 275 x 775 um), with propagated clocks, and their
+figures come from sign-off on extracted parasitics where it ran, with the
+worst hold of all corners. Records: :doc:`placement`, :doc:`layout` and,
+for the bench, coverage and mutants, :doc:`function`.
 
 .. list-table::
    :header-rows: 1
@@ -84,3 +87,31 @@ and mutants, :doc:`function`.
      - 0
      - not run
      - 4,075
+   * - routed run 1, frozen RTL
+     - node
+     - GDS, sign-off of timing only
+     - -7.5
+     - -7.5
+     - +13.1
+     - 0
+     - 2 router markers
+     - not read
+   * - routed run 2, fixes from run 1
+     - node
+     - GDS, full sign-off (25 of 28 checks pass)
+     - +12.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 5,991
+   * - first top pass, run 1 node views
+     - top
+     - detailed route (not finished in the session)
+     - -62.0 at global route
+     - -90.6 at global route
+     - met at global route
+     - 0
+     - not run
+     - not read
+

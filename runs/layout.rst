@@ -1,0 +1,147 @@
+First full pass to GDS
+======================
+
+The frozen node (106.704 x 181.44 um) was taken from synthesis to GDS
+twice with ``make node-final`` on 8 threads, and the top was taken to GDS
+once against the views of the first node run. Figures rest on the
+fakeram's abstract, typical-only timing model, so every figure that touches
+a memory is an estimate. Sign-off figures come from ``signoff run`` on the
+final databases, the rest from the flow's logs.
+
+Node
+----
+
+The first run (flow of commit f857038) reached GDS with two router markers
+and a sign-off timing run that failed on four items. The worst setup path
+ran from ``cin_valid`` through the BIST start decision to the enable of the
+BIST clock gate, whose clock arrives about 130 ps before the mean register
+arrival against which the port budgets count::
+
+    -0.0075   slack (VIOLATED)    cin_valid to u_mbist/u_bist_gate/u_icg/ENA, func, SS
+
+The second run (commit 4900911) took the fixes that the first one called
+for: the BIST gate opens on the register request itself (an RTL change
+after the freeze, with this report as its reason), CH stands 0.96 um above
+RS so that CH's lowest read pin keeps its M4 spacing to RS's obstruction,
+the scan ports get buffers when the chains are stitched, and the clock
+tree's leaf clusters are smaller.
+
+.. list-table:: Node runs
+   :header-rows: 1
+
+   * - figure
+     - run 1
+     - run 2
+   * - synthesized cells
+     - 45,106
+     - 45,106
+   * - cells after the tree, taps and fill aside
+     - 51,602
+     - 51,801 (final)
+   * - hold buffers inserted after the tree
+     - 5,089
+     - 5,339
+   * - cell area, macros and fill aside (final)
+     - not read
+     - 6,081 um2 (55.8% with the macros)
+   * - setup slack after the tree (flow, with 10 ps margin)
+     - -10.8 ps
+     - +3.4 ps
+   * - global route overflow, setup slack
+     - 0, -2.4 ps
+     - 0, +5.0 ps
+   * - router markers after detailed route
+     - 2 (M4 spacing at CH's ``rd_out[0]``)
+     - 0
+   * - sign-off setup, func SS / TT / FF
+     - -7.5 / +114.4 / +182.0 ps
+     - met at every corner and mode
+   * - sign-off hold, worst corner
+     - +13.1 ps (FF)
+     - met at every corner and mode
+   * - clock-pin slew at TT (limit 60 ps)
+     - 63.4 ps, 4 pins over
+     - 70.2 ps, 14 pins over
+   * - ports without a buffer
+     - 2 (``scan_in[7]``, ``scan_out[0]``)
+     - 0
+
+Run 2 still fails two sign-off items. Clock-pin slew at the typical corner
+reaches 70.2 ps at ``g_lane[1].u_lane/b_i[3]``, so the smaller clusters
+made it worse, and the branch that drives those pins has not been read
+yet. The test-mode net reaches 16 clock-gate ``SE`` pins with up to
+0.350 ns of slew at SS against their 0.32 ns limit, because repair at
+global route left that net to the router's estimate. Both are listed in
+``signoff/pending``.
+
+The full sign-off of run 2 also failed every gate run, on the top RTL's
+ring-entry assertion, which fired from the all-ones start because the
+top's reset distribution registers then start released::
+
+    fail synth/test=workload: fails from ones: %Error: deq_ring_entry.sv:150: Assertion failed
+
+The top's assertions now wait for the first reset (commit 0e941d1), and
+``signoff run signoff/deq_node.toml --only gatesim`` then passed 22 of 22
+runs on the synthesized and the final netlist, the BIST run among them.
+The rest of that sign-off passed: timing in both modes at SS, TT and FF
+(setup +12.7 ps, hold +5.2 ps), DRC, LVS, routing, IR drop (0.42% against
+1.2%, fed only where the top's M7 straps cross the node's M6 straps in the
+mirrored column), power (40.8 mW), coverage and mutants.
+
+Top
+---
+
+The top ran from synthesis to GDS in a trial folder, through the committed
+flow with the first node run's views (LEF and Liberty), because the second
+node run was still routing when the top's placement had to start. The two
+runs' LEFs differ only in the node's obstruction, which reaches 1.111 um
+from the node's south edge in run 2 against 2.059 um in run 1. The GDS was
+merged with the second node run, and sign-off times the top with the second
+run's views.
+
+The first tree stage stopped in hold repair at 7,171 buffers (RSZ-0060) at
+-38.3 ps, mainly on the load bus, whose first registers are clocked about
+55 ps after the mean arrival. With a hold margin of 10 ps and a buffer share
+of 60% the stage closed hold with 3,071 buffers. At global route the top
+had no overflow (14.0% usage) and 3 setup endpoints failing, worst
+-62.0 ps at the load port's clock-gate enable (``u_load/u_head_gate``),
+whose clock arrives before the spine's registers.
+
+.. list-table:: Top run
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 275 x 775 um
+   * - hold buffers after the tree
+     - 3,071
+   * - global route overflow
+     - 0
+   * - setup after global route (flow)
+     - -62.0 ps, 3 endpoints
+
+Project checks
+--------------
+
+.. list-table:: Own checks on the final node (run 2) and the top after global route
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan-node`` on the node's ``6_final.odb``
+     - PASS, 11 items (55.8% utilization, aspect 1.70, 8 chains)
+   * - ``check-floorplan-top`` on the top's ``5_1_grt.odb``
+     - PASS (channels 2.30 um, spine 59.4 um, 9 chains holding all 7,261
+       scan flops, the 4 others in ``u_reset``)
+   * - ``check-slvt``
+     - PASS, node 0.2%, top 0.7% (limit 28%)
+   * - ``check-hops`` on the top's ``5_1_grt.odb``
+     - PASS, 7 hops within 220.49 um
+   * - ``check-scan-shift`` on the node's ``6_final.v``
+     - PASS, 8 chains of 436 and 437 flops, 13 s
+   * - ``check-reset-x``
+     - PASS (CI on commit 9cf822c)
+   * - ``check-scan-shift`` and ``check-flat-timing`` at the top
+     - not run: the top has no final netlist or parasitics yet
+

@@ -9,45 +9,46 @@ streams, the register bridge and the residual power sums. The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![placed node](runs/node_place.png)
+![routed node](runs/node_final.png)
 
-The design is **not signed off**. It is at its trial placement: the RTL is
-complete and passes its testbench, both levels are placed, and routing,
-scan stitching, clock trees and the full sign-off run are the next work.
+The design is **not signed off**. The RTL is frozen (see the specification's
+RTL freeze section), the node is routed to GDS and fails 2 of its 28
+sign-off checks (both slew limits), and the top has been through its first pass to GDS. What
+is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Placement figures are from the trial placement of commit 5acde84 (RTL of
-6af4b62), with parasitics estimated from placement and ideal clocks, and
-rest on the fakeram's abstract, typical-only model: they are estimates.
-Bench figures are from `signoff run --only lock,design,bench,coverage,mutants`
-on commit 3a41a05. Records are in [runs/](runs/runs.rst).
+Node figures are from `signoff run signoff/deq_node.toml` on the second
+routed node (flow and RTL of commit 4900911, results in
+[runs/layout.rst](runs/layout.rst)). Bench, coverage and mutant figures
+come from the same run for the node and from commit 3a41a05 for the top.
+Every timing and power figure rests on the fakeram's abstract,
+typical-only model, so all of them are estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps | 904.2 ps | node +9.8 ps, top +68.2 ps setup slack at placement | open: no tree, routing or extraction yet |
-| shift mode, 100 MHz | 10 ns | not timed (gated endpoints unclocked in the flow) | open |
-| hold, 8 ps at SS and FF | 0 ps slack | not repaired before the tree | open |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps | 904.2 ps | node +12.7 ps setup at SS, routed and extracted | met at the node |
+| shift mode, 100 MHz | 10 ns | node +5.5 ns | met at the node |
+| hold, 8 ps, every corner | 0 ps slack | node +5.2 ps at FF | met at the node |
+| clock-pin slew at TT | 60 ps | node 70.2 ps at 14 pins | open |
+| slew at every pin | Liberty's | node 0.350 ns at 16 clock-gate SE pins against 0.32 | open |
 | chain rate | at least 8.064 M subcarriers/s | 128 cycles a subcarrier, 8.64 M/s (bench run `workload`) | met on RTL |
 | row loop | at most 16 cycles | 16 (assertion in `deq_estimate`, every run) | met on RTL |
 | chain hop | at most 5 cycles | 2 register stages (assertion in `deq_spine_stage`) | met on RTL |
-| node cells | 24,000 planned, 48,000 limit | 46,271 placed (45,120 synthesized) at `LANES` = 2 | within the limit, twice the plan |
-| top's own cells | 12,000 planned, 24,000 limit | 24,638 placed (23,346 synthesized) | at the limit, see below |
-| node utilization | 53% | 75.3% at the trial outline 90.072 x 153.36 um | open: outline fixed at RTL freeze |
-| node aspect | 1.6 to 1.8 | 1.70 | met at placement |
-| channels between nodes | at most 10 um | 2.16 um | met at placement |
-| SLVT share | at most 28% a level | node 0.0%, top 0.2% | met at placement |
-| placed chain hop length | one node pitch (155.5 um) + 20% | 162 to 164 um | met at placement |
-| static IR drop, 1.25 x peak | 1.5% node, 1.5% top | not run | open |
-| scan and clock gating | full scan | flops swapped, chains not stitched | open |
-| memory BIST on the final netlist | passes | passes on RTL (bench run `bist`) | open |
+| node cells | 24,000 planned, 48,000 limit | 45,102 synthesized, 51,801 placed after the tree and repair | within the limit, twice the plan |
+| node utilization | 53% | 53.2% at placement, 55.8% routed | met |
+| node aspect | 1.6 to 1.8 | 1.70 (106.704 x 181.44 um) | met |
+| node static IR drop, 1x peak | 1.2% | 0.42%, fed only where the top's M7 crosses the node's M6 | met |
+| node power | none | 40.8 mW (25.4 mW of it macros) | recorded |
+| node DRC, LVS, routing | clean | 0 markers, LVS and router clean | met |
+| scan | full scan, chains by location | 8 node chains of 436 and 437 flops, shifted through in simulation | met at the node |
+| memory BIST on the final netlist | passes | bench run `bist` passes on the node's synthesized and final netlists, with the other ten runs, from every start (`signoff run --only gatesim` on commit 0e941d1) | met at the node |
 | coverage | 90% lines and branches | top 98.9% and 98.4%, node 98.1% and 97.2% | met |
 | mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | open at the top |
+| top, first pass | as above | placed and through the tree and global route with no overflow, -62.0 ps setup at 3 endpoints (load port clock-gate enable), hold met; detailed route not finished in the session | open: no top GDS or top sign-off yet |
+| top's own cells | 12,000 planned, 24,000 limit | 30,256 after global route (nodes, taps and fill aside) | over the plan |
 
-The top's own placed cell count (24,638, taps and fill aside) stands at
-the 24,000 of the limits file, which bounds the synthesized count at 1.5
-times that (36,000); the synthesized top has 23,346 cells.
-
+## Tools
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off tool, only
@@ -64,9 +65,15 @@ It checks the locked limits, the design rules, every testbench run,
 coverage and mutants at both levels, the model's self-test, the node flow
 through global placement with its constraint and supply checks, the early
 sign-off of both levels, and the floorplan and scan check of the placed
-node. It took 26 minutes on 15 cores from a clean checkout (commit
-086221b), against an aim of 20. `make signoff`, which is to rebuild both
-levels to GDS and run the whole sign-off, is not written yet.
+node. It passed from a clean checkout of commit 9cf822c (9 steps passed,
+0 failed).
+
+`make signoff` rebuilds both levels to GDS, regenerates the two supply
+tables in `signoff/` and fails if they differ from the committed ones, and
+then runs `scripts/signoff_all.sh`: the sign-off command on the node and
+the top, and the project's own checks on the final databases. It has not
+been run from a clean checkout yet; its steps have run one by one, as the
+run records say.
 
 ## Layout of the repository
 
