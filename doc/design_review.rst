@@ -129,4 +129,6 @@ the plan, followed. Each finding that held is listed with the fix now in
      - serious
      - The node's IR analysis feeds its M6 straps only where the top's M7
        straps cross them, in both orientations.
-     - node IR run with those feed points (not run yet)
+     - node IR run in sign-off with the feed points of the mirrored
+       column, which has fewer crossings (3,234 against 3,300): 0.42% on
+       the routed node; the unmirrored set is not run on its own

@@ -35,3 +35,32 @@ check-hops:
 
 checks-selftest:
 	scripts/selftest.sh $(CHECK_NODE_ODB) $(CHECK_TOP_ODB)
+
+# FLAT_TIMING_ARGS=--node times the node alone, --selftest breaks the inputs
+FLAT_TIMING_ARGS ?=
+
+.PHONY: check-flat-timing
+
+check-flat-timing:
+	scripts/flat_timing.sh $(FLAT_TIMING_ARGS)
+
+SCAN_NODE_NETLIST ?= build/node/results/asap7/deq_node/base/6_final.v
+SCAN_NODE_CHAINS ?= build/node/results/asap7/deq_node/base/scan_chains.txt
+SCAN_TOP_NETLIST ?= build/top/results/asap7/deq_top/base/6_final.v
+SCAN_TOP_CHAINS ?= build/top/results/asap7/deq_top/base/scan_chains.txt
+SCAN_SHIFT_LEVELS ?= node top
+
+.PHONY: check-scan-shift
+
+check-scan-shift:
+	status=0; \
+	for level in $(SCAN_SHIFT_LEVELS); do \
+	  case $$level in \
+	    node) scripts/scan_shift.sh node $(SCAN_NODE_NETLIST) $(SCAN_NODE_CHAINS) || status=1 ;; \
+	    top) scripts/scan_shift.sh top $(SCAN_TOP_NETLIST) $(SCAN_TOP_CHAINS) \
+	           $(SCAN_NODE_NETLIST) $(SCAN_NODE_CHAINS) || status=1 ;; \
+	    selftest) scripts/scan_shift.sh --selftest $(SCAN_NODE_NETLIST) $(SCAN_NODE_CHAINS) || status=1 ;; \
+	    *) echo "scan_shift: FAIL unknown level $$level"; status=1 ;; \
+	  esac; \
+	done; \
+	exit $$status
