@@ -252,3 +252,19 @@ a chain listed one flop too long, the last flop of one chain fed from
 another chain and a one-second time limit. Each must fail with its own
 message.
 
+Flat timing
+-----------
+
+``flat_timing.sh`` times the whole chip in OpenSTA, one session for each
+mode and corner: the top's final netlist with the node's netlist linked
+under ``u_node0`` to ``u_node7``, the kit's Liberty of the corner and the
+memories' typical views, the top's SPEF and each node's SPEF by
+``read_spef -path``, and the top's constraints with ``::clock_tree_built``
+set, so that clocks are propagated and the port budgets count from the
+built tree. A run fails on negative setup or hold slack, on an unlinked
+cell, on a net without parasitics, on an error in the constraints and on
+a time-out. ``--node`` times the node alone against its own constraints.
+``--selftest`` runs the node once clean and then with a missing SPEF, an
+unlinked cell, a tightened clock, a constraint naming a port that does not
+exist and a 20-second time limit, each of which must fail.
+
