@@ -120,6 +120,32 @@ whose clock arrives before the spine's registers.
      - 0
    * - setup after global route (flow)
      - -62.0 ps, 3 endpoints
+   * - detailed route
+     - 87 minutes on 8 threads, 30 GB, 0 markers after 9,304 in the first pass
+   * - instances in the final database, fill included
+     - 224,797
+   * - sign-off setup, worst (func, SS)
+     - -30.5 ps, 2 endpoints (``m_axis_est_tready`` to the output clock gate)
+   * - sign-off hold, worst (FF)
+     - -28.5 ps, 314 endpoints (``u_node5/reg_ack`` into the bridge)
+   * - clock-pin slew at TT
+     - 186 ps at 41 pins (limit 60)
+   * - pins over the slew limit at SS
+     - 165 (worst 0.483 ns against 0.32)
+   * - port register skew (func, SS)
+     - 56.7 ps at ``u_stage4/out_data[199]`` against 45.2 ps
+
+The top's sign-off ran as ``signoff run signoff/deq_top.toml --only
+slack,clocks,electrical,routing,placement,grid,macros,structure,size,crossings``
+on the routed top, with the second node run's views and GDS. Routing,
+placement, grid, structure and size passed. The ``macros`` check found the
+LEF that the layout was made with (run 1) different from the final one in
+its obstructions, and ``crossings`` found the register bridge's 84 clk to
+ctl_clk crossings without a ``[[crossing]]`` entry in the configuration. A
+second run of LVS, IR and power and the top's scan shift simulation were
+started at the end of the session and their results are not recorded.
+DRC, gatesim, coverage and mutants of the routed top were not run, nor the
+flat timing of both levels.
 
 Project checks
 --------------
@@ -142,6 +168,9 @@ Project checks
      - PASS, 8 chains of 436 and 437 flops, 13 s
    * - ``check-reset-x``
      - PASS (CI on commit 9cf822c)
-   * - ``check-scan-shift`` and ``check-flat-timing`` at the top
-     - not run: the top has no final netlist or parasitics yet
+   * - ``check-scan-shift`` at the top
+     - started on the routed top at the end of the session, result not
+       recorded
+   * - ``check-flat-timing`` at the top
+     - not run
 

@@ -107,11 +107,11 @@ for the bench, coverage and mutants, :doc:`function`.
      - 5,991
    * - first top pass, run 1 node views
      - top
-     - detailed route (not finished in the session)
-     - -62.0 at global route
-     - -90.6 at global route
-     - met at global route
+     - GDS, sign-off of timing, clocks, electrical, routing and layout
+     - -30.5
+     - -41.6
+     - -28.5
      - 0
-     - not run
+     - 0 router markers, DRC not run
      - not read
 

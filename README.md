@@ -13,7 +13,7 @@ in [doc/interface.rst](doc/interface.rst).
 
 The design is **not signed off**. The RTL is frozen (see the specification's
 RTL freeze section), the node is routed to GDS and fails 2 of its 28
-sign-off checks (both slew limits), and the top has been through its first pass to GDS. What
+sign-off checks (both slew limits), and the top has been routed to GDS once and partly signed off. What
 is open is listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -45,7 +45,7 @@ typical-only model, so all of them are estimates.
 | memory BIST on the final netlist | passes | bench run `bist` passes on the node's synthesized and final netlists, with the other ten runs, from every start (`signoff run --only gatesim` on commit 0e941d1) | met at the node |
 | coverage | 90% lines and branches | top 98.9% and 98.4%, node 98.1% and 97.2% | met |
 | mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | open at the top |
-| top, first pass | as above | placed and through the tree and global route with no overflow, -62.0 ps setup at 3 endpoints (load port clock-gate enable), hold met; detailed route not finished in the session | open: no top GDS or top sign-off yet |
+| top, first pass | as above | routed to GDS with 0 router markers (against the first node run's views); sign-off of timing, clocks, electrical, routing, placement, grid, macros, structure, size and crossings: setup -30.5 ps at SS, hold -28.5 ps at FF, clock slew 186 ps at TT, 165 pins over the slew limit, 84 bridge crossings unlisted | open: see `signoff/pending`; DRC, LVS, IR, power, gatesim, coverage and mutants of the routed top not run |
 | top's own cells | 12,000 planned, 24,000 limit | 30,256 after global route (nodes, taps and fill aside) | over the plan |
 
 ## Tools
