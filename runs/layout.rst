@@ -142,10 +142,10 @@ placement, grid, structure and size passed. The ``macros`` check found the
 LEF that the layout was made with (run 1) different from the final one in
 its obstructions, and ``crossings`` found the register bridge's 84 clk to
 ctl_clk crossings without a ``[[crossing]]`` entry in the configuration. A
-second run of LVS, IR and power and the top's scan shift simulation were
-started at the end of the session and their results are not recorded.
-DRC, gatesim, coverage and mutants of the routed top were not run, nor the
-flat timing of both levels.
+second run, ``--only lvs,ir,power``, passed LVS and power; its IR result
+was not in when this record was written. DRC, gatesim, coverage and
+mutants of the routed top were not run, nor the flat timing of both
+levels.
 
 Project checks
 --------------
@@ -168,9 +168,9 @@ Project checks
      - PASS, 8 chains of 436 and 437 flops, 13 s
    * - ``check-reset-x``
      - PASS (CI on commit 9cf822c)
-   * - ``check-scan-shift`` at the top
-     - started on the routed top at the end of the session, result not
-       recorded
+   * - ``check-scan-shift`` on the top's ``6_final.v``
+     - PASS, 9 chains (8 of 4,384 or 4,392 flops through the nodes, 93 on
+       ctl_clk), 846 s
    * - ``check-flat-timing`` at the top
      - not run
 
