@@ -142,8 +142,9 @@ placement, grid, structure and size passed. The ``macros`` check found the
 LEF that the layout was made with (run 1) different from the final one in
 its obstructions, and ``crossings`` found the register bridge's 84 clk to
 ctl_clk crossings without a ``[[crossing]]`` entry in the configuration. A
-second run, ``--only lvs,ir,power``, passed LVS and power; its IR result
-was not in when this record was written. DRC, gatesim, coverage and
+second run, ``--only lvs,ir,power``, passed LVS and power (330.9 mW) and failed
+IR: 3.83% drop on VDD and 3.89% on VSS against 1.2%, worst at ``u_node1``
+and ``u_node6`` midway down the columns. DRC, gatesim, coverage and
 mutants of the routed top were not run, nor the flat timing of both
 levels.
 

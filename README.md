@@ -45,7 +45,7 @@ typical-only model, so all of them are estimates.
 | memory BIST on the final netlist | passes | bench run `bist` passes on the node's synthesized and final netlists, with the other ten runs, from every start (`signoff run --only gatesim` on commit 0e941d1) | met at the node |
 | coverage | 90% lines and branches | top 98.9% and 98.4%, node 98.1% and 97.2% | met |
 | mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | open at the top |
-| top, first pass | as above | routed to GDS with 0 router markers (against the first node run's views); sign-off of timing, clocks, electrical, routing, placement, grid, macros, structure, size and crossings: setup -30.5 ps at SS, hold -28.5 ps at FF, clock slew 186 ps at TT, 165 pins over the slew limit, 84 bridge crossings unlisted | open: see `signoff/pending`; LVS and power pass, scan shift passes 9 chains; DRC, IR, gatesim, coverage and mutants of the routed top not recorded |
+| top, first pass | as above | routed to GDS with 0 router markers (against the first node run's views); sign-off of timing, clocks, electrical, routing, placement, grid, macros, structure, size and crossings: setup -30.5 ps at SS, hold -28.5 ps at FF, clock slew 186 ps at TT, 165 pins over the slew limit, 84 bridge crossings unlisted | open: see `signoff/pending`; LVS and power (330.9 mW) pass, IR drop 3.9% against 1.2%, scan shift passes 9 chains; DRC, gatesim, coverage and mutants of the routed top not run |
 | top's own cells | 12,000 planned, 24,000 limit | 30,256 after global route (nodes, taps and fill aside) | over the plan |
 
 ## Tools
