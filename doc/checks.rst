@@ -264,7 +264,8 @@ set, so that clocks are propagated and the port budgets count from the
 built tree. A run fails on negative setup or hold slack, on an unlinked
 cell, on a net without parasitics, on an error in the constraints and on
 a time-out. ``--node`` times the node alone against its own constraints.
-``--selftest`` runs the node once clean and then with a missing SPEF, an
+``--selftest`` runs the chosen level once clean, in func mode at the fast
+corner, and then with a missing SPEF, an
 unlinked cell, a tightened clock, a constraint naming a port that does not
 exist and a 20-second time limit, each of which must fail.
 

@@ -145,8 +145,7 @@ ctl_clk crossings without a ``[[crossing]]`` entry in the configuration. A
 second run, ``--only lvs,ir,power``, passed LVS and power (330.9 mW) and failed
 IR: 3.83% drop on VDD and 3.89% on VSS against 1.2%, worst at ``u_node1``
 and ``u_node6`` midway down the columns. DRC, gatesim, coverage and
-mutants of the routed top were not run, nor the flat timing of both
-levels.
+mutants of the routed top were not run.
 
 Project checks
 --------------
@@ -172,6 +171,7 @@ Project checks
    * - ``check-scan-shift`` on the top's ``6_final.v``
      - PASS, 9 chains (8 of 4,384 or 4,392 flops through the nodes, 93 on
        ctl_clk), 846 s
-   * - ``check-flat-timing`` at the top
-     - not run
+   * - ``check-flat-timing`` on both levels, the top's trial results
+     - FAIL: func SS setup -30.6 ps, func FF hold -29.3 ps at 338
+       endpoints, shift FF hold -29.3 ps; node alone PASS (+12.5 ps, +5.2 ps)
 
