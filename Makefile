@@ -51,7 +51,7 @@ TOP_CONFIG := $(ROOT)/flow/top/config.mk $(ROOT)/constraints/deq_top.sdc $(COMMO
 TOP_FLOORPLAN := $(ROOT)/flow/common/scan_swap.tcl $(ROOT)/flow/top/pins.tcl \
   $(ROOT)/flow/top/macros.tcl $(ROOT)/flow/top/pdn.tcl
 TOP_LATE := $(ROOT)/flow/top/late.mk $(ROOT)/flow/top/post_cts.tcl $(ROOT)/flow/top/final_rc.tcl \
-  $(ROOT)/flow/top/repair_limits.tcl
+  $(ROOT)/flow/top/repair_limits.tcl $(ROOT)/flow/top/clock_leaves.tcl
 
 PLACE_HOOKS := $(ROOT)/flow/common/post_global_place.tcl $(ROOT)/flow/common/scan_stitch.tcl
 CTS_HOOKS := $(ROOT)/flow/common/pre_cts.tcl $(ROOT)/flow/common/post_cts.tcl

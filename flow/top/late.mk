@@ -4,6 +4,11 @@ export SETUP_SLACK_MARGIN = 10
 # fit the tool's buffer limit
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT = 100
+# the first pass left 165 pins up to 0.48 ns against the 0.32 ns limit on
+# the long spine nets, where the routed wires came out slower than the
+# estimates that repair works from
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # the stock stage reports time paths from every register, which does not
 # end once the clock gates' test enable is free, so report_late.tcl reports

@@ -12,11 +12,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
 
-# M8 and M9 pairs are centred 25 um apart, from x = 12.5 um and y = 12.5 um.
-# A bump (50 um pitch, VDD and VSS alternating) lands on every other pair,
-# whose two straps both lie under its 16 um pad.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 9.82
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 9.82
+# M8 and M9 are dense meshes of the widest straps the rules allow (2 um),
+# because each of their layers has 0.4 ohm a square. With one 1.6 um pair
+# every 25 um, the bumps' current spreading through them dropped 3.4% of
+# the supply. At a 6.4 um pair pitch every 16 um pad covers at least two
+# straps of each supply.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 6.4 -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -24,7 +26,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts 0.034 apart pass the LEF but not the deck, which wants 0.045
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+# V8 at a 0.5 um pitch, 16 cuts a crossing, since the deck fails cuts
+# closer than 0.114 um and a full array would give millions of cuts
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.5 0.5}
 
 # the nodes, joined from M7 to their M6 straps
 define_pdn_grid -name nodes -voltage_domains CORE -macro -cells deq_node -halo {1.08 1.08 1.08 1.08}

@@ -10,9 +10,15 @@ set ::clock_tree_built 1
 source $::env(DEQ_SDC)
 estimate_parasitics -placement
 
-# clock arrival of every scan flop at the fast corner, where hold binds
+# far sinks first, so that the chains are walked over the final leaves
+source [file join [file dirname [info script]] clock_leaves.tcl]
+estimate_parasitics -placement
+
+# clock arrival of every scan flop at the fast corner, where hold binds,
+# and at the slow corner, where the port registers' skew is judged
 sta::worst_slack_cmd max
 set arrivals {}
+set slow_arrivals {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -20,6 +26,7 @@ foreach inst [$block getInsts] {
   set pin [sta::find_pin "[$inst getName]/CLK"]
   foreach {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
     dict set arrivals [$inst getName] [dict get $corners fast]
+    dict set slow_arrivals [$inst getName] [dict get $corners slow]
   }
 }
 
@@ -117,6 +124,42 @@ foreach chain $::env(SCAN_CHAINS) {
     set latest [tcl::mathfunc::max {*}$times]
     lappend ranked [list $latest $members]
   }
+  # The last flop drives the output port, so it must be clocked near the
+  # mean arrival. The last leaf is the one nearest the port among those
+  # whose mean slow arrival is within 15 ps of the chain's mean, walked
+  # back from the port.
+  set all_slow {}
+  foreach inst $flops {
+    lappend all_slow [dict get $slow_arrivals [$inst getName]]
+  }
+  set chain_mean [expr {[::tcl::mathop::+ {*}$all_slow] / [llength $all_slow]}]
+  set port_box [$out_port getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set last_leaf -1
+  set last_score 0
+  for {set index 0} {$index < [llength $ranked]} {incr index} {
+    set members [lindex $ranked $index 1]
+    set times {}
+    set nearest -1
+    foreach inst $members {
+      lappend times [dict get $slow_arrivals [$inst getName]]
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$nearest < 0 || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set offset [expr {abs([::tcl::mathop::+ {*}$times] / [llength $times] - $chain_mean)}]
+    set score [expr {$offset <= 15.0 ? $nearest : 1e12 + $offset}]
+    if {$last_leaf < 0 || $score < $last_score} {
+      set last_leaf $index
+      set last_score $score
+    }
+  }
+  set final_members [lindex $ranked $last_leaf 1]
+  set ranked [lreplace $ranked $last_leaf $last_leaf]
+
   set order {}
   lassign [$first getLocation] x y
   foreach entry_leaf [lsort -real -decreasing -index 0 $ranked] {
@@ -124,6 +167,7 @@ foreach chain $::env(SCAN_CHAINS) {
     lappend order {*}$walked
     lassign [[lindex $walked end] getLocation] x y
   }
+  lappend order {*}[lreverse [walk_leaf $final_members $port_x $port_y]]
   if {[string match *meta* [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
   }
@@ -139,7 +183,7 @@ foreach chain $::env(SCAN_CHAINS) {
   $entry disconnect
   $entry connect $previous
   lappend report [list $clock $input $output [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
-  puts "post cts: chain to $output walked over [dict size $leaves] clock leaves"
+  puts "post cts: chain to $output walked over [dict size $leaves] clock leaves, mean [format %.1f $chain_mean], last leaf [format %.1f $last_score] from the port"
 }
 
 # buffers left without loads on the old links

@@ -27,8 +27,10 @@ module deq_spine_stage #(
 
   assign in_take = in_valid & in_ready;
   assign out_take = out_valid & out_ready;
-  assign load_out = skid_valid ? out_take : in_take & (~out_valid | out_take);
-  assign load_skid = in_take & out_valid & ~out_take;
+  // out_ready selects last, because at the exit it comes from a port and
+  // the enable ends on a clock gate, which is clocked early
+  assign load_out = out_ready ? (skid_valid ? out_valid : in_take) : in_take & ~out_valid & ~skid_valid;
+  assign load_skid = in_take & out_valid & ~out_ready;
 
   // handshake
   always_ff @(posedge clk) begin
