@@ -19,6 +19,7 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 set arrivals {}
 set slow_arrivals {}
+set slow_by_clock {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -27,7 +28,12 @@ foreach inst [$block getInsts] {
   foreach {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
     dict set arrivals [$inst getName] [dict get $corners fast]
     dict set slow_arrivals [$inst getName] [dict get $corners slow]
+    dict lappend slow_by_clock $clock [dict get $corners slow]
   }
+}
+set clock_means {}
+dict for {clock times} $slow_by_clock {
+  dict set clock_means $clock [expr {[::tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
 # input pin that the output port's path starts from, behind its buffers
@@ -125,14 +131,10 @@ foreach chain $::env(SCAN_CHAINS) {
     lappend ranked [list $latest $members]
   }
   # The last flop drives the output port, so it must be clocked near the
-  # mean arrival. The last leaf is the one nearest the port among those
-  # whose mean slow arrival is within 15 ps of the chain's mean, walked
-  # back from the port.
-  set all_slow {}
-  foreach inst $flops {
-    lappend all_slow [dict get $slow_arrivals [$inst getName]]
-  }
-  set chain_mean [expr {[::tcl::mathop::+ {*}$all_slow] / [llength $all_slow]}]
+  # clock's mean arrival. The last leaf is the one nearest the port among
+  # those whose mean slow arrival is within 15 ps of it, walked back from
+  # the port.
+  set chain_mean [dict get $clock_means $clock]
   set port_box [$out_port getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
   set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
@@ -151,7 +153,7 @@ foreach chain $::env(SCAN_CHAINS) {
       }
     }
     set offset [expr {abs([::tcl::mathop::+ {*}$times] / [llength $times] - $chain_mean)}]
-    set score [expr {$offset <= 15.0 ? $nearest : 1e12 + $offset}]
+    set score [expr {$offset <= 15e-12 ? $nearest : 1e12 + $offset * 1e12}]
     if {$last_leaf < 0 || $score < $last_score} {
       set last_leaf $index
       set last_score $score
@@ -183,7 +185,7 @@ foreach chain $::env(SCAN_CHAINS) {
   $entry disconnect
   $entry connect $previous
   lappend report [list $clock $input $output [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]]
-  puts "post cts: chain to $output walked over [dict size $leaves] clock leaves, mean [format %.1f $chain_mean], last leaf [format %.1f $last_score] from the port"
+  puts "post cts: chain to $output walked over [dict size $leaves] clock leaves, mean [format %.1f [expr {$chain_mean * 1e12}]] ps, last leaf [format %.1f [expr {$last_score / double([$block getDbUnitsPerMicron])}]] um from the port"
 }
 
 # buffers left without loads on the old links
