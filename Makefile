@@ -120,6 +120,20 @@ node-abstract: node-$(VIEW_SOURCE)
 	       RUN_SCRIPT=$(ROOT)/flow/node/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done" \
 	  $(BUILD)/node/stamps/base/$(VIEW_SOURCE) $(ROOT)/flow/node/abstract.tcl
 
+# ECO on the routed node, as a variant of its own, not yet taken by the
+# views or the top
+NODE_ECO_RESULTS := $(BUILD)/node/results/asap7/deq_node/eco
+NODE_ECO_ORFS = $(call orfs,node,FLOW_VARIANT=eco)
+
+node-eco: node-final
+	$(STAGE) $(BUILD)/node/stamps/eco/final \
+	  "mkdir -p $(NODE_ECO_RESULTS) && cp $(NODE_RESULTS)/6_final.odb $(NODE_RESULTS)/6_final.sdc $(NODE_ECO_RESULTS)/ && \
+	   $(NODE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/node/eco.tcl RUN_LOG_NAME_STEM=eco && \
+	   $(NODE_ECO_ORFS) do-6_report do-gds" \
+	  $(NODE_STAMPS)/final $(ROOT)/flow/node/eco.tcl
+
+.PHONY: node-eco
+
 node-image: node-final
 	IMAGE_STAGE=6_final IMAGE_BOXES=$(NODE_RESULTS)/6_final.boxes $(NODE_ORFS) run \
 	  RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes
