@@ -70,7 +70,6 @@ module deq_load_dist (
   logic [2:0]        head_node;
   logic [9:0]        head_addr;
   logic [127:0]      head_data;
-  logic              head_clk;
 
   logic [ROWS-2:0]         row_pass;
   logic [ROWS-2:0][2:0]    row_node;
@@ -248,18 +247,15 @@ module deq_load_dist (
     end
   end
 
-  deq_clock_gate u_head_gate (
-    .clk       (clk),
-    .enable    (take),
-    .test_mode (test_mode),
-    .rst_n     (rst_n),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head_node <= beat_count[2:0];
-    head_addr <= beat_addr;
-    head_data <= s_axis_load_tdata;
+  // The head register loads through an enable and not a clock gate,
+  // because take follows s_axis_load_tvalid, and a gate's enable is due a
+  // tree's insertion delay before the registers' clock edge.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      head_node <= beat_count[2:0];
+      head_addr <= beat_addr;
+      head_data <= s_axis_load_tdata;
+    end
   end
 
   // row taps
