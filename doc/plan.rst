@@ -493,9 +493,13 @@ Power grid
 Node: M1 and M2 followpin rails, M5 vertical and M6 horizontal straps,
 macros joined from M5 over their M4 pins; the supply pins are the M6
 straps. Top: rails and M5/M6 in the spine, M7 straps over the die joining
-the nodes' M6, M8 and M9 meshes fed by bumps on a 50 um grid, VDD and VSS
-alternating in a checkerboard, each feed point on the M9 straps under a
-16 um landing pad. The static drop limit of 3% at 1.25 x peak power is
+the nodes' M6, and M8 and M9 meshes fed by bumps on a 50 um grid, VDD and
+VSS alternating in a checkerboard, each feed point on the M9 straps under a
+16 um landing pad. M8 and M9 have 0.4 ohm a square at sign-off, so their
+meshes are made of 2 um straps (the widest the rules allow) in VDD and VSS
+pairs at a 6.4 um pitch, which gives each supply a third of each layer.
+The first pass, with 1.6 um pairs at a 25 um pitch, dropped 3.9% from bump
+to node. The static drop limit of 3% at 1.25 x peak power is
 split into 1.5% inside the node from its straps and 1.5% from bump to node
 straps, 1.2% each at 1 x. The node's drop is measured with its M6 straps
 fed only where the top's M7 straps cross them, in both orientations, so
@@ -534,6 +538,20 @@ The RTL is frozen with the node outline above. After the freeze an RTL
 change needs a reason from a report, a review finding or a failing test,
 and the run records name that reason. The trial outline before the freeze
 was 90.072 x 153.36 um, at 75.3%.
+
+.. list-table:: RTL changes after the freeze
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - the node's BIST clock gate opens on the register request
+     - setup -7.5 ps at the gate's enable in the first node run
+   * - assertions wait for the first reset (simulation only)
+     - gate-level runs start from any state and fired the ring-entry assertion
+   * - the spine stage's output enable takes ``out_ready`` as its last select
+     - setup -30.5 ps from ``m_axis_est_tready`` to the exit's output gate in the first top pass
+   * - the load head register loads through an enable, without a clock gate
+     - setup -67.5 ps from ``s_axis_load_tvalid`` to the head gate's enable after the tree in the second top pass
 
 Cells and threshold voltages
 ----------------------------
