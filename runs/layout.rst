@@ -147,6 +147,46 @@ IR: 3.83% drop on VDD and 3.89% on VSS against 1.2%, worst at ``u_node1``
 and ``u_node6`` midway down the columns. DRC, gatesim, coverage and
 mutants of the routed top were not run.
 
+Node ECO trial
+--------------
+
+``make node-eco`` runs ``flow/node/eco.tcl`` on the routed node of run 2 as
+a variant of its own (``eco``). It doubles the two leaf drivers that carry
+an SRAM pair (``clkbuf_leaf_8_clk_regs`` and ``clkbuf_leaf_102_clk_regs``,
+BUFx12 to BUFx24) and gives each group of clock gates within 40 um a BUFx4
+on ``test_mode`` (six buffers), then reroutes the eleven touched nets. The
+detailed router took four passes (215, 149, 144 and 0 markers) in about an
+hour on 3 threads, because it checks the whole node again. Its partial
+sign-off ran with a copy of the node's configuration whose odb and gds
+name the variant, ``--only slack,clocks,electrical,routing,lvs``.
+
+.. list-table:: Node run 2 against its ECO
+   :header-rows: 1
+
+   * - figure
+     - run 2
+     - ECO
+   * - setup, worst (SS)
+     - +12.7 ps
+     - +10.4 ps
+   * - hold, worst (FF)
+     - +5.2 ps
+     - +7.1 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 70.2 ps, 14 pins
+     - 66.5 ps, 2 pins (``g_lane[1].u_lane/b_i[1]`` to ``[3]``)
+   * - slew at SS (limit 0.32 ns)
+     - 0.350 ns, 16 SE pins
+     - met
+   * - routing, LVS
+     - met
+     - met
+
+The remaining clock-pin slew lies on the branch of ``clknet_leaf_8_clk_regs``
+toward ``u_ch0``'s clock pin, 23 um west of the driver, so the far SRAM of
+each pair needs a buffer of its own. The variant is not yet taken by the
+node's views, so the top is still built on the views of run 2.
+
 Project checks
 --------------
 
