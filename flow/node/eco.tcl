@@ -47,6 +47,35 @@ foreach inst [$block getInsts] {
   puts "eco: [$leaf getName] on the clock of [$inst getName] is now BUFx24"
 }
 
+# An SRAM clock pin more than 15 um from its leaf driver gets a buffer
+# beside the driver, so that the leaf's flops do not see the branch to it.
+# The SRAM is then clocked about 15 ps later, against at least 16 ps of
+# hold slack at its inputs at FF and 180 ps of setup slack on its paths.
+set sram_index 0
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set driver [[$pin getNet] getFirstOutput]
+  lassign [pin_location $driver] driver_x driver_y
+  lassign [pin_location $pin] pin_x pin_y
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= 15.0 * $dbu} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [sta::find_pin "[$inst getName]/clk"]] \
+    -location [list [expr {$driver_x / double($dbu) - 2.0}] [expr {$driver_y / double($dbu)}]] \
+    -buffer_name eco_sram_clock_$sram_index -net_name eco_sram_clock_net_$sram_index
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  if {[[$buffer getMaster] getName] ne "BUFx8_ASAP7_75t_L"} {
+    error "eco: no new buffer drives [$inst getName]/clk"
+  }
+  mark_nets $buffer
+  lappend added $buffer
+  puts "eco: [$inst getName] clocked through [$buffer getName]"
+  incr sram_index
+}
+
 # test mode tree
 # test_mode reaches every clock gate's SE pin from one buffer, across the
 # whole node, with up to 0.350 ns of slew at SS against 0.32. Each group of
