@@ -15,6 +15,8 @@ module deq_top_tb;
   // two synchronizer stages and the 32-cycle hold
   localparam int HOLD_EDGES = 34;
   localparam int ACK_LIMIT = 300;
+  // march c- makes ten accesses to each of the 256 words of a single-port macro
+  localparam int MARCH_CYCLES = 2560;
   localparam longint NEVER = 64'h7fffffffffffffff;
 
   localparam int CASE_LOAD_BEATS = 2560;
@@ -1065,6 +1067,22 @@ module deq_top_tb;
       ready_pct = 100;
       wait_idle(20000);
       check_idle_status(1'b1);
+
+      // repeated fills with short releases between them
+      for (int b = 0; b < 4; b++)
+        send_block(b % 2, 256, SAMPLE_BEATS);
+      wait_beats(beats_out + 12, 30000);
+      for (int round = 0; round < 12 && expected.size() > 0; round++) begin
+        stall = 1'b1;
+        wait_clk(1200 + traffic_below(1800));
+        reg_read(address(TOP, RING_UNITS), value);
+        if (value > RING_LIMIT)
+          fail($sformatf("RING_UNITS reads %0d", value));
+        stall = 1'b0;
+        wait_clk(20 + traffic_below(400));
+      end
+      wait_idle(60000);
+      check_idle_status(1'b1);
     endtask
 
     task run_reset_clk();
@@ -1433,8 +1451,11 @@ module deq_top_tb;
       check_idle_status(1'b1);
     endtask
 
+    longint bist_begun;
+
     task bist_start();
       logic [31:0] value;
+      bist_begun = cycle;
       reg_write_word(address(TOP, CONTROL), 32'h0501);
       scoreboard_after_bist();
       reg_read(address(TOP, STATUS), value);
@@ -1446,6 +1467,14 @@ module deq_top_tb;
     // taken counts the load beats accepted before the start, and none may follow while BIST runs
     task bist_finish(input longint taken);
       logic [31:0] status;
+
+      // a node that is done sooner has skipped part of the march
+      for (int n = 0; cycle - bist_begun < MARCH_CYCLES; n = (n + 1) % NODES) begin
+        reg_read(address(4'(n), NODE_STATUS), status);
+        if (cycle - bist_begun < MARCH_CYCLES && status[1:0] !== 2'b01)
+          fail($sformatf("node %0d STATUS %h within %0d cycles of the BIST start", n, status, cycle - bist_begun));
+      end
+
       status = '0;
       status[BIST_ACTIVE] = 1'b1;
       for (int poll = 0; status[BIST_ACTIVE] === 1'b1; poll++) begin
