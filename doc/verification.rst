@@ -107,7 +107,9 @@ runs.
        stall fills the ring (``RING_UNITS`` reads 16, both banks taken), and
        no load beat is taken in the next 2,000 cycles. Short random stalls
        and stalls of up to 2,500 cycles follow, with ``RING_UNITS`` read
-       and never above 16.
+       and never above 16. The run ends with 4 more blocks and twelve
+       rounds of a stall of 1,200 to 3,000 cycles and a release of 20 to
+       420 cycles, every estimate checked against the model.
    * - ``reset_clk``
      - ``rst_n`` alone with the ring busy, a sample packet open and a read in
        flight that has not reached ``clk``. The read ends with 0xFFFFFFFF and
@@ -144,7 +146,9 @@ runs.
      - A BIST start is refused with units in the ring, and with a packet
        open and ``tvalid`` paused, and the traffic is intact. When idle it is
        accepted, refused again while it runs, no load beat is taken while it
-       runs, and every node reports done and pass. A block sent during BIST
+       runs, and every node reports done and pass. For the first 2,560
+       cycles (ten accesses to each of 256 words of a single-port macro in
+       March C-) every node's STATUS reads busy and not done. A block sent during BIST
        waits for the channel packet behind it, and a further BIST drops a
        block that waits for a channel. Reload and traffic follow.
    * - ``reload``
@@ -291,17 +295,25 @@ nodes (``regs``), the top's RPWR taken from the wrong block (``bank``),
 block that waits for a channel (``bist``).
 
 The sign-off tool's design, bench, coverage and mutant checks were run on
-the 2-lane RTL with all eleven runs. The bench passed in 12.4 s of
-simulation. Line coverage was 98.9% and branch coverage 98.4%. The misses
-are the BIST failure paths, the nodes' own refusal and conflict flags, and
-the saturation of the load beat counter. Its mutant check caught 25 of
-30 mutants, under the bar of 26, and 18 of 20 in control logic. Three
-survivors (a clock gate clocked on the wrong edge, the address order of a
-March element, an extra residual read) change, as far as the RTL shows, no
-value at the ports of a fault-free design. The other two are in node 4, the
-chain input's ready with a full unit and the claim after a tail period.
-Both need the ring to back up from the exit past node 4, which no run
-reached with at most 16 units in the ring.
+the 2-lane RTL with all eleven runs, after the RTL changes that followed
+the first top pass (the spine stage's output enable and the load head
+register). The bench passed in 20.4 s of simulation, the longest run
+(``backpressure``) in 4.0 s. Line coverage was 98.9% and branch coverage
+98.5%. The misses are the BIST failure paths, the nodes' own refusal and
+conflict flags, and the saturation of the load beat counter. Its mutant
+check caught 25 of 30 mutants, under the bar of 26, and 18 of 20 in control
+logic. The BIST length check catches the March element whose address order
+was changed, which the earlier runs missed. Two survivors (a clock gate
+clocked on the wrong edge in node 7, an extra residual read in node 3)
+change, as far as the RTL shows, no value at the ports of a fault-free
+design. The other three need a node or stage held with three units while
+its output is stalled: the skid register of ``u_stage3`` that never loads,
+and in node 4 the chain input's ready with a full unit and the claim after
+a tail period. A stalled output holds the ring from the exit backwards,
+the output stage, ``u_stage8``, three units in each of nodes 7, 6 and 5 and
+stages 7 to 5, which is 14 of the 16 units that the ring admits, so node 4
+holds at most two. Probes in a copy of the bench found the skids of stages
+1 to 4 never loaded, in every run, 30 random seeds and 10 stall patterns.
 
 On the synthesized top netlist, with the nodes as RTL, every run passed
 from a start of all ones. From the three random starts every run stopped at
