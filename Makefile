@@ -205,7 +205,13 @@ top-bumps: top-floorplan
 	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(ROOT)/signoff/deq_top.toml \
 	  openroad -exit -no_init -no_splash $(ROOT)/flow/top/bumps.tcl
 
-.PHONY: top-cts top-grt top-route top-final top-late-report top-bumps
+top-final-image: top-final
+	IMAGE_STAGE=6_final IMAGE_BOXES=$(TOP_RESULTS)/6_final.boxes $(TOP_ORFS) run \
+	  RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes_final
+	klayout -zz -r $(IMAGE) -rd boxes=$(TOP_RESULTS)/6_final.boxes -rd png=$(ROOT)/runs/top_final.png -rd width=300 \
+	  -rd show="die macro logic flop buffer M9"
+
+.PHONY: top-cts top-grt top-route top-final top-late-report top-bumps top-final-image
 
 top-report: top-place
 	$(STAGE) $(TOP_STAMPS)/report \
