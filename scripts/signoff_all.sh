@@ -8,7 +8,7 @@ set -u -o pipefail
 cd "$(dirname "$0")/.."
 out=build/signoff_all
 mkdir -p "$out"
-jobs=${SIGNOFF_CORES:-7}
+jobs=${SIGNOFF_CORES:-14}
 node_odb=build/node/results/asap7/deq_node/base/6_final.odb
 top_odb=build/top/results/asap7/deq_top/base/6_final.odb
 
@@ -30,27 +30,10 @@ step() {
   fi
 }
 
-# sign-off of both levels side by side, each on its own cores
-signoff run signoff/deq_node.toml -j "$jobs" --record >"$out/signoff-node.log" 2>&1 &
-node_job=$!
-signoff run signoff/deq_top.toml -j "$jobs" --record >"$out/signoff-top.log" 2>&1 &
-top_job=$!
-for name in signoff-node signoff-top; do
-  if [ "$name" = signoff-node ]; then
-    wait "$node_job"
-  else
-    wait "$top_job"
-  fi
-  status=$?
-  echo "=== $name"
-  tail -n 3 "$out/$name.log"
-  if [ "$status" -eq 0 ]; then
-    results+=("$name passed")
-  else
-    results+=("$name FAILED ($status)")
-    failed=$((failed + 1))
-  fi
-done
+# sign-off, node first, because the top's power, IR and levels checks take
+# the node's figures and verdict from the node's own run
+step signoff-node signoff run signoff/deq_node.toml -j "$jobs" --record
+step signoff-top signoff run signoff/deq_top.toml -j "$jobs" --record
 
 # own checks
 step floorplan-node make check-floorplan-node CHECK_NODE_ODB="$node_odb"
