@@ -147,6 +147,106 @@ IR: 3.83% drop on VDD and 3.89% on VSS against 1.2%, worst at ``u_node1``
 and ``u_node6`` midway down the columns. DRC, gatesim, coverage and
 mutants of the routed top were not run.
 
+Second top pass
+---------------
+
+The second pass took the top through ``make top-final`` (flow and RTL of
+commit ad70d1b) on the views of node run 2, with the fixes that the first
+pass called for. After the tree, every clock sink more than 40 um from its
+driver gets a buffer beside it (74 buffers, from ``flow/top/clock_leaves.tcl``),
+each chain ends on the leaf nearest its port among those within 15 ps of
+the clock's mean arrival, the M8 and M9 meshes are 2 um straps in pairs at
+a 6.4 um pitch, repair at global route has a slew margin of 30%, and the
+register bridge's crossings are listed. Two RTL changes followed reports
+of this pass and the first: the spine stage's output enable selects on
+``out_ready`` last, and the load head register loads through an enable,
+because its clock gate's enable missed setup by 67.5 ps after the tree.
+That change restarted the pass at synthesis.
+
+The pass ran synthesis to GDS in about 2 h 20 min on 8 threads: global
+placement 20 minutes, the tree 3, global route 16 and detailed route 83
+(0 markers after 9,633 in the first pass, 31.5 GB). The tree step inserted
+4,105 hold buffers and global route 188 more. Global route had no overflow
+at 14.5% usage.
+
+``make signoff`` then ran both sign-offs side by side, which was a mistake:
+the top's power, IR and levels checks read the node's own run, which had
+not finished, so the top's power left the nodes out (4.906 mW) and levels
+failed. ``scripts/signoff_all.sh`` now runs the node first. Those three
+checks ran again after the node, ``signoff run signoff/deq_top.toml --only
+power,ir,levels``: power 331.4 mW, IR drop 1.57% on VDD and 1.53% on VSS
+(against 1.2%, worst at ``u_node6``), and levels open because the node is
+open. The run also failed three checks only on stale pending rows (gatesim,
+macros and IR), whose items now pass.
+
+.. list-table:: Top, first and second pass
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - sign-off setup, worst (SS)
+     - -30.5 ps (``m_axis_est_tready`` to the output gate)
+     - -40.0 ps at ``scan_out[0]`` only, the rest met
+   * - sign-off hold, worst
+     - -28.5 ps at FF, 314 endpoints
+     - -29.4 ps at SS (13 endpoints), -12.8 ps at FF (119)
+   * - clock-pin slew at TT (limit 60 ps)
+     - 186 ps, 41 pins
+     - met
+   * - port register skew (limit 45.2 ps)
+     - 56.7 ps, 1 register
+     - 48.4 ps, 94 of 394 (load input registers late)
+   * - pins over the slew limit at SS
+     - 165, up to 0.483 ns
+     - 40, up to 0.400 ns
+   * - IR drop (limit 1.2%)
+     - 3.89%
+     - 1.57%
+   * - DRC, LVS, routing
+     - DRC not run
+     - 0 markers in 258 rules (5,396 s), LVS and routing met
+   * - gatesim, crossings, macros
+     - not run, 84 crossings unlisted, LEF differs
+     - 22 of 22 runs, 7 of 7, met
+   * - mutants
+     - 25 of 30 (bench of 3a41a05)
+     - 25 of 30 (bench of e19a984), bar 26
+
+The output miss is chain 0's last flop (``u_stage3/skid_data[98]``),
+about 565 um south of ``scan_out[0]``, because chain 0's flops all lie in
+the south of the spine. The hold misses are scan links between branches
+behind different clock gates whose clocks arrive up to 133 ps apart once
+routed, for example::
+
+    -0.0294   slack (VIOLATED)   u_load/g_row[2].feed_addr[6] QN to u_stage1/skid_data[195] SI, func, SS
+
+The flow had repaired hold at global route to its 10 ps margin. These need
+a hold ECO on the routed top, which has not been run.
+
+.. list-table:: Own checks in the ``make signoff`` run on the second top pass
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan-node``, ``check-floorplan-top`` on the final databases
+     - PASS, PASS
+   * - ``check-slvt``
+     - PASS, node 0.2% (119 of 51,801), top 0.7% (226 of 32,408)
+   * - ``check-hops``
+     - PASS, 7 hops within 220.49 um
+   * - ``check-reset-x``
+     - PASS, every control output known for 200 cycles after reset
+   * - ``check-scan-shift``
+     - PASS, node 8 chains and top 9 chains (8 through the nodes, 93 flops on ctl_clk), the top in 717 s
+   * - ``check-flat-timing``
+     - FAIL: func SS setup -43.4 ps (``scan_out[0]``), hold -29.4 ps; func FF hold -12.8 ps at 121 endpoints; shift passes at both corners
+
+Flat timing agrees with sign-off in func mode. In shift mode it passes
+where sign-off finds the same hold misses, because OpenSTA passes no edge
+through a clock gate whose SE is held at 1, so it leaves the gated
+registers untimed there.
+
 Node ECO trial
 --------------
 

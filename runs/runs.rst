@@ -114,4 +114,12 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0 router markers, DRC not run
      - not read
-
+   * - second top pass, node run 2 views
+     - top
+     - GDS, full sign-off (21 of 34 pass, with power, IR and levels run again after the node)
+     - -40.0
+     - -40.0
+     - -29.4
+     - 0
+     - 0
+     - 4,870
