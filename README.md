@@ -12,41 +12,55 @@ in [doc/interface.rst](doc/interface.rst).
 ![routed node](runs/node_final.png)
 
 The design is **not signed off**. The RTL is frozen (see the specification's
-RTL freeze section), the node is routed to GDS and fails 2 of its 28
-sign-off checks (both slew limits), and the top has been routed to GDS once and partly signed off. What
-is open is listed below and in `signoff/pending`.
+RTL freeze section, which lists the changes made since, each with its
+reason). The node is routed to GDS and its sign-off is OPEN, 26 of 28
+checks passing, with both slew limits listed. The top is routed to GDS on
+the node's final views and its full sign-off passes 21 of 34 checks, DRC
+and LVS among them. What is open is listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Node figures are from `signoff run signoff/deq_node.toml` on the second
-routed node (flow and RTL of commit 4900911, results in
-[runs/layout.rst](runs/layout.rst)). Bench, coverage and mutant figures
-come from the same run for the node and from commit 3a41a05 for the top.
-Every timing and power figure rests on the fakeram's abstract,
-typical-only model, so all of them are estimates.
+Figures come from `make signoff` at commit 6a00d5d, on the second routed
+node (flow and RTL of commit 4900911) and the second top pass (flow and
+RTL of commit ad70d1b). That run signed the two levels off side by side,
+so the top's power, IR and levels checks ran again after the node's run
+(`--only power,ir,levels`), and `make signoff` now runs the node first. Records are
+in [runs/layout.rst](runs/layout.rst). Every timing and power figure rests
+on the fakeram's abstract, typical-only model, so all of them are
+estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps | 904.2 ps | node +12.7 ps setup at SS, routed and extracted | met at the node |
-| shift mode, 100 MHz | 10 ns | node +5.5 ns | met at the node |
-| hold, 8 ps, every corner | 0 ps slack | node +5.2 ps at FF | met at the node |
-| clock-pin slew at TT | 60 ps | node 70.2 ps at 14 pins | open |
-| slew at every pin | Liberty's | node 0.350 ns at 16 clock-gate SE pins against 0.32 | open |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps | 904.2 ps | node +12.7 ps; top met but for `scan_out[0]` at -40.0 ps | open at the top |
+| shift mode, 100 MHz | 10 ns | node +5.5 ns; top setup met | met |
+| hold, 8 ps, every corner | 0 ps slack | node +5.2 ps at FF; top -29.4 ps at SS (13 endpoints), -12.8 ps at FF (119), on scan links | open at the top |
+| clock-pin slew at TT | 60 ps | node 70.2 ps at 14 pins; top 57.8 ps | open at the node |
+| port register skew | 5% of the period (45.2 ps) | top 48.4 ps at 94 of 394 (load input registers) | open at the top |
+| slew at every pin | Liberty's | node 0.350 ns at 16 clock-gate SE pins; top 0.400 ns at 40 pins at SS, against 0.32 | open |
 | chain rate | at least 8.064 M subcarriers/s | 128 cycles a subcarrier, 8.64 M/s (bench run `workload`) | met on RTL |
 | row loop | at most 16 cycles | 16 (assertion in `deq_estimate`, every run) | met on RTL |
 | chain hop | at most 5 cycles | 2 register stages (assertion in `deq_spine_stage`) | met on RTL |
 | node cells | 24,000 planned, 48,000 limit | 45,102 synthesized, 51,801 placed after the tree and repair | within the limit, twice the plan |
+| top's own cells | 12,000 planned, 24,000 limit in the plan, 36,000 in sign-off | 23,591 synthesized, 22,007 buffers and ties aside; 32,408 placed | within the limits |
 | node utilization | 53% | 53.2% at placement, 55.8% routed | met |
 | node aspect | 1.6 to 1.8 | 1.70 (106.704 x 181.44 um) | met |
-| node static IR drop, 1x peak | 1.2% | 0.42%, fed only where the top's M7 crosses the node's M6 | met |
-| node power | none | 40.8 mW (25.4 mW of it macros) | recorded |
-| node DRC, LVS, routing | clean | 0 markers, LVS and router clean | met |
-| scan | full scan, chains by location | 8 node chains of 436 and 437 flops, shifted through in simulation | met at the node |
-| memory BIST on the final netlist | passes | bench run `bist` passes on the node's synthesized and final netlists, with the other ten runs, from every start (`signoff run --only gatesim` on commit 0e941d1) | met at the node |
-| coverage | 90% lines and branches | top 98.9% and 98.4%, node 98.1% and 97.2% | met |
+| static IR drop, 1x peak | 1.2% at each level | node 0.42%; top 1.57% at 331.4 mW | open at the top |
+| power | none | node 40.8 mW (25.4 mW of it macros); top 331.4 mW | recorded |
+| DRC, LVS, routing | clean | both levels 0 markers, LVS and router clean | met |
+| crossings | listed | node 2 of 2, top 7 of 7 | met |
+| scan | full scan, chains by location | node 8 chains of 436 and 437 flops, top 9 chains, every chain shifted through in simulation | met |
+| memory BIST on the final netlist | passes | bench run `bist` passes on both levels' synthesized and final netlists (gatesim 22 of 22 at each level) | met |
+| coverage | 90% lines and branches | top 98.9% and 98.5%, node 98.1% and 97.2% | met |
 | mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | open at the top |
-| top, first pass | as above | routed to GDS with 0 router markers (against the first node run's views); sign-off of timing, clocks, electrical, routing, placement, grid, macros, structure, size and crossings: setup -30.5 ps at SS, hold -28.5 ps at FF, clock slew 186 ps at TT, 165 pins over the slew limit, 84 bridge crossings unlisted | open: see `signoff/pending`; LVS and power (330.9 mW) pass, IR drop 3.9% against 1.2%, scan shift passes 9 chains; DRC, gatesim, coverage and mutants of the routed top not run |
-| top's own cells | 12,000 planned, 24,000 limit | 30,256 after global route (nodes, taps and fill aside) | over the plan |
+| flat timing across the hierarchy | met | func SS setup -43.4 ps, hold -29.4 ps, as the top's sign-off finds | open |
+
+A node ECO stage (`make node-eco`) exists and has run on the routed node
+as a variant of its own. It closes the node's slew limit (partial sign-off
+of the variant: electrical 13 of 13, setup +10.4 ps, hold +7.1 ps) and
+leaves clock-pin slew at 66.5 ps at 2 pins. It is not yet taken by the
+node's views, so the top is built on the node before the ECO.
+
+![routed top](runs/top_final.png)
 
 ## Tools
 ## Tools
@@ -71,9 +85,12 @@ node. It passed from a clean checkout of commit 0e941d1 (9 steps passed,
 `make signoff` rebuilds both levels to GDS, regenerates the two supply
 tables in `signoff/` and fails if they differ from the committed ones, and
 then runs `scripts/signoff_all.sh`: the sign-off command on the node and
-the top, and the project's own checks on the final databases. It has not
-been run from a clean checkout yet; its steps have run one by one, as the
-run records say.
+the top, and the project's own checks on the final databases. It ran at
+commit 6a00d5d in a checkout whose `build/` held the node's stages, whose
+stamps matched, so the node was not rebuilt and the top was. It ended with
+both sign-offs not passed and flat timing failed, the other six own checks
+passing. It has not run from an empty `build/`, which takes the node's
+full flow as well (about 80 minutes on 8 threads).
 
 ## Layout of the repository
 
