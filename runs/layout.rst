@@ -284,7 +284,12 @@ name the variant, ``--only slack,clocks,electrical,routing,lvs``.
 
 The remaining clock-pin slew lies on the branch of ``clknet_leaf_8_clk_regs``
 toward ``u_ch0``'s clock pin, 23 um west of the driver, so the far SRAM of
-each pair needs a buffer of its own. The variant is not yet taken by the
+each pair needs a buffer of its own. A second round of the stage adds a
+BUFx8 beside the leaf driver for each SRAM clock pin more than 15 um away
+(u_ch0, u_rs0, u_rs1). Its partial sign-off passed all five checks:
+setup +11.2 ps, hold +3.5 ps, clock-pin slew met, electrical met, routing
+and LVS met. The full sign-off of the variant was started and stopped
+unfinished at the end of the session. The variant is not yet taken by the
 node's views, so the top is still built on the views of run 2.
 
 Project checks

@@ -57,7 +57,8 @@ estimates.
 A node ECO stage (`make node-eco`) exists and has run on the routed node
 as a variant of its own. It closes the node's slew limit (partial sign-off
 of the variant: electrical 13 of 13, setup +10.4 ps, hold +7.1 ps) and
-leaves clock-pin slew at 66.5 ps at 2 pins. It is not yet taken by the
+with a clock buffer for each far SRAM its second round also meets
+clock-pin slew (setup +11.2 ps, hold +3.5 ps). It is not yet taken by the
 node's views, so the top is built on the node before the ECO.
 
 ![routed top](runs/top_final.png)
@@ -79,7 +80,7 @@ It checks the locked limits, the design rules, every testbench run,
 coverage and mutants at both levels, the model's self-test, the node flow
 through global placement with its constraint and supply checks, the early
 sign-off of both levels, and the floorplan and scan check of the placed
-node. It passed from a clean checkout of commit 0e941d1 (9 steps passed,
+node. It passed from a clean checkout of commit 0d963a3 (9 steps passed,
 0 failed).
 
 `make signoff` rebuilds both levels to GDS, regenerates the two supply
