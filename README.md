@@ -56,9 +56,9 @@ estimates.
 
 A node ECO stage (`make node-eco`) exists and has run on the routed node
 as a variant of its own. It closes the node's slew limit (partial sign-off
-of the variant: electrical 13 of 13, setup +10.4 ps, hold +7.1 ps) and
-with a clock buffer for each far SRAM its second round also meets
-clock-pin slew (setup +11.2 ps, hold +3.5 ps). It is not yet taken by the
+of the variant: electrical 13 of 13, setup +10.4 ps, hold +7.1 ps). With
+a clock buffer for each far SRAM, its second round also meets clock-pin
+slew (setup +11.2 ps, hold +3.5 ps). It is not yet taken by the
 node's views, so the top is built on the node before the ECO.
 
 ![routed top](runs/top_final.png)
