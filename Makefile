@@ -107,21 +107,8 @@ node-report: node-place
 	  "REPORT_STAGE=3_place REPORT_MODE=func $(NODE_ORFS) run RUN_SCRIPT=$(REPORT) RUN_LOG_NAME_STEM=report_place" \
 	  $(NODE_STAMPS)/place $(REPORT)
 
-# views of the routed node for the top, one corner a session. NODE_VIEWS=early
-# takes them from the placed node, which serves the top's synthesis in CI.
-NODE_VIEWS ?= final
-VIEW_STAGE := $(if $(filter early,$(NODE_VIEWS)),3_place,6_final)
-VIEW_SOURCE := $(if $(filter early,$(NODE_VIEWS)),place,final)
-
-node-abstract: node-$(VIEW_SOURCE)
-	$(STAGE) $(BUILD)/node/stamps/abstract \
-	  "mkdir -p $(ABSTRACT) && for corner in slow fast typical; do \
-	     ABSTRACT_STAGE=$(VIEW_STAGE) ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(ABSTRACT) $(call orfs,node,) run \
-	       RUN_SCRIPT=$(ROOT)/flow/node/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done" \
-	  $(BUILD)/node/stamps/base/$(VIEW_SOURCE) $(ROOT)/flow/node/abstract.tcl
-
-# ECO on the routed node, as a variant of its own, not yet taken by the
-# views or the top
+# ECO on the routed node, as a variant of its own, whose results the views,
+# the top's GDS and the sign-off take
 NODE_ECO_RESULTS := $(BUILD)/node/results/asap7/deq_node/eco
 NODE_ECO_ORFS = $(call orfs,node,FLOW_VARIANT=eco)
 
@@ -131,6 +118,29 @@ node-eco: node-final
 	   $(NODE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/node/eco.tcl RUN_LOG_NAME_STEM=eco && \
 	   $(NODE_ECO_ORFS) do-6_report do-gds" \
 	  $(NODE_STAMPS)/final $(ROOT)/flow/node/eco.tcl
+
+# views of the node for the top, one corner a session, from the routed node
+# after its ECO. NODE_VIEWS=early takes them from the placed node, which
+# serves the top's synthesis in CI.
+NODE_VIEWS ?= final
+ifeq ($(NODE_VIEWS),early)
+VIEW_STAGE := 3_place
+VIEW_TARGET := node-place
+VIEW_STAMP := $(NODE_STAMPS)/place
+VIEW_ORFS = $(call orfs,node,)
+else
+VIEW_STAGE := 6_final
+VIEW_TARGET := node-eco
+VIEW_STAMP := $(BUILD)/node/stamps/eco/final
+VIEW_ORFS = $(NODE_ECO_ORFS)
+endif
+
+node-abstract: $(VIEW_TARGET)
+	$(STAGE) $(BUILD)/node/stamps/abstract \
+	  "mkdir -p $(ABSTRACT) && for corner in slow fast typical; do \
+	     ABSTRACT_STAGE=$(VIEW_STAGE) ABSTRACT_CORNER=\$$corner ABSTRACT_DIR=$(ABSTRACT) $(VIEW_ORFS) run \
+	       RUN_SCRIPT=$(ROOT)/flow/node/abstract.tcl RUN_LOG_NAME_STEM=abstract_\$$corner || exit 1; done" \
+	  $(VIEW_STAMP) $(ROOT)/flow/node/abstract.tcl
 
 .PHONY: node-eco
 
@@ -191,7 +201,22 @@ top-route: top-grt
 # the node's GDS is merged into the top's
 top-final: top-route
 	$(STAGE) $(TOP_STAMPS)/final "$(TOP_ORFS) do-finish do-gds" \
-	  $(TOP_STAMPS)/route $(TOP_LATE) $(NODE_RESULTS)/6_final.gds
+	  $(TOP_STAMPS)/route $(TOP_LATE) $(NODE_ECO_RESULTS)/6_final.gds
+
+# ECO on the routed top, as a variant of its own, whose results the
+# sign-off takes
+TOP_ECO_RESULTS := $(BUILD)/top/results/asap7/deq_top/eco
+TOP_ECO_ORFS = $(call orfs,top,FLOW_VARIANT=eco)
+
+top-eco: top-final
+	$(STAGE) $(BUILD)/top/stamps/eco/final \
+	  "mkdir -p $(TOP_ECO_RESULTS) && \
+	   cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/ && \
+	   $(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco && \
+	   $(TOP_ECO_ORFS) do-6_report do-gds" \
+	  $(TOP_STAMPS)/final $(ROOT)/flow/top/eco.tcl
+
+.PHONY: top-eco
 
 top-late-report: top-final
 	$(STAGE) $(TOP_STAMPS)/late_report \
@@ -232,7 +257,7 @@ node-feed-points: top-floorplan node-floorplan
 
 # both levels to GDS, the generated supply tables, then the sign-off command
 # on the node and the top and the project's own checks
-signoff: top-final node-abstract top-bumps node-feed-points
+signoff: top-eco node-abstract top-bumps node-feed-points
 	git diff --exit-code signoff/deq_node.toml signoff/deq_top.toml
 	scripts/signoff_all.sh
 

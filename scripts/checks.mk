@@ -44,9 +44,9 @@ FLAT_TIMING_ARGS ?=
 check-flat-timing:
 	scripts/flat_timing.sh $(FLAT_TIMING_ARGS)
 
-SCAN_NODE_NETLIST ?= build/node/results/asap7/deq_node/base/6_final.v
+SCAN_NODE_NETLIST ?= build/node/results/asap7/deq_node/eco/6_final.v
 SCAN_NODE_CHAINS ?= build/node/results/asap7/deq_node/base/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/top/results/asap7/deq_top/base/6_final.v
+SCAN_TOP_NETLIST ?= build/top/results/asap7/deq_top/eco/6_final.v
 SCAN_TOP_CHAINS ?= build/top/results/asap7/deq_top/base/scan_chains.txt
 SCAN_SHIFT_LEVELS ?= node top
 

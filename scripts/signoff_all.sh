@@ -9,8 +9,8 @@ cd "$(dirname "$0")/.."
 out=build/signoff_all
 mkdir -p "$out"
 jobs=${SIGNOFF_CORES:-14}
-node_odb=build/node/results/asap7/deq_node/base/6_final.odb
-top_odb=build/top/results/asap7/deq_top/base/6_final.odb
+node_odb=build/node/results/asap7/deq_node/eco/6_final.odb
+top_odb=build/top/results/asap7/deq_top/eco/6_final.odb
 
 results=()
 failed=0

@@ -2,7 +2,7 @@ DEQ_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_DIR := $(DEQ_ROOT)/flow/top
 COMMON_DIR := $(DEQ_ROOT)/flow/common
 NODE_ABSTRACT ?= $(DEQ_ROOT)/build/node/abstract
-NODE_GDS ?= $(DEQ_ROOT)/build/node/results/asap7/deq_node/base/6_final.gds
+NODE_GDS ?= $(DEQ_ROOT)/build/node/results/asap7/deq_node/eco/6_final.gds
 
 export DESIGN_NAME = deq_top
 export PLATFORM = asap7
