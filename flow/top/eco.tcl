@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set skew_target 35.0
 set slew_margin 20
 set setup_margin 10.0
-set hold_margin 12.0
+set hold_margin 6.0
 
 # pins of every signal net, with each pin's cell, master and place, so that
 # the nets that the edits touch are found afterwards
@@ -162,6 +162,10 @@ proc bypass_buffer {inst} {
 
 set_dont_use $::env(DONT_USE_CELLS)
 set before [net_pins]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -229,19 +233,12 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 60
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 
-# legalize the new and changed cells only
-set after [net_pins]
-set moved {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    foreach pin $pins {
-      dict set moved [lindex $pin 0] 1
-    }
-  }
-}
+# legalize the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moved [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -253,21 +250,23 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# nets whose pins, cells or places changed are routed again
 set after [net_pins]
 set touched 0
 dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-    continue
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    incr touched
   }
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
 }
-puts "eco: $touched nets routed again"
+puts "eco: $touched nets changed"
+
+# every signal net is routed again from the global routes, because routing
+# only the changed nets stopped with DRT-1231 (a scan input without access
+# point) in the third pass
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
