@@ -314,6 +314,13 @@ the output stage, ``u_stage8``, three units in each of nodes 7, 6 and 5 and
 stages 7 to 5, which is 14 of the 16 units that the ring admits, so node 4
 holds at most two. Probes in a copy of the bench found the skids of stages
 1 to 4 never loaded, in every run, 30 random seeds and 10 stall patterns.
+A later probe varied the stall's length, its first cycle, its jitter and
+the gaps between loads over 90 patterns. Node 4 then stalled at the end of
+its tail period up to 162 times in one run, but never with a unit waiting
+in its chain input, and no skid of stages 2 to 4 loaded. Releasing a stall
+does not help, because new units need about 550 cycles to reach node 4 and
+node 5 drains its queue in about 512. Each of the three mutants, applied
+to its one instance in a copy of the RTL, passed all eleven runs.
 
 On the synthesized top netlist, with the nodes as RTL, every run passed
 from a start of all ones. From the three random starts every run stopped at

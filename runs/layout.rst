@@ -247,8 +247,8 @@ where sign-off finds the same hold misses, because OpenSTA passes no edge
 through a clock gate whose SE is held at 1, so it leaves the gated
 registers untimed there.
 
-Node ECO trial
---------------
+Node ECO
+--------
 
 ``make node-eco`` runs ``flow/node/eco.tcl`` on the routed node of run 2 as
 a variant of its own (``eco``). It doubles the two leaf drivers that carry
@@ -288,9 +288,123 @@ each pair needs a buffer of its own. A second round of the stage adds a
 BUFx8 beside the leaf driver for each SRAM clock pin more than 15 um away
 (u_ch0, u_rs0, u_rs1). Its partial sign-off passed all five checks:
 setup +11.2 ps, hold +3.5 ps, clock-pin slew met, electrical met, routing
-and LVS met. The full sign-off of the variant was started and stopped
-unfinished at the end of the session. The variant is not yet taken by the
-node's views, so the top is still built on the views of run 2.
+and LVS met.
+
+The variant then became the node's result. Its views, the top's merged GDS
+and ``signoff/deq_node.toml`` take it, and ``make node-abstract`` depends on
+``make node-eco``. The views written from it differ from those of run 2 by
+about 0.1 ps on the port arcs (clock-to-output at the fast corner 206.53 ps
+against 206.46 ps on ``cin_ready``), so the top's second pass, placed and
+routed on the views of run 2, stands on the new ones unchanged. The full
+sign-off of the variant, ``signoff run signoff/deq_node.toml -j 6
+--record`` at commit fb4495d, ended with SIGNOFF PASS: 28 checks passed,
+setup +11.2 ps, hold +3.5 ps, 40.8 mW.
+
+Top ECO
+-------
+
+``flow/top/eco.tcl`` runs on a copy of the second top pass's routed
+database, parasitics and constraints as the variant ``eco``, with the
+node's views from its ECO variant, and ``make do-6_report do-gds`` then
+finishes the variant. The sign-off configuration takes its database and
+GDS. It ran with the script of commit aca91f1 on 12 threads. Its steps and
+what each did:
+
+.. list-table:: Steps of the top ECO
+   :header-rows: 1
+
+   * - step
+     - effect
+   * - delay buffer ahead of the load unit's tree taken out
+     - ``delaybuf_94_clk``, ahead of 128 port registers; mean arrival of the 394 port registers 691.3 to 680.2 ps, latest 745.8 to 721.1 ps (the ECO's own timing on the flow's parasitics)
+   * - ``repair_design`` on the extracted parasitics, slew margin 20%
+     - 227 slew misses, 52 cells resized, 76 buffers on 177 nets
+   * - ``repair_timing -setup``, margin 10 ps
+     - nothing to repair, since the nets that the last step added carry no parasitics there
+   * - ``repair_timing -hold``, margin 6 ps
+     - 432 buffers at 373 endpoints
+   * - legalization, with every cell locked but the new and resized ones
+     - 1,108 nets changed
+   * - global route ``-end_incremental``, then detailed route of every signal net from the global routes
+     - 0 markers after five passes (6,520, 493 and fewer), 53 minutes on 12 threads, 30 GB
+
+A first attempt rerouted only the changed nets. Its detailed router
+stopped in the third pass, 80 minutes in, with DRT-1231 on
+``u_rpwr/g_node[2].g_stage[1].feed_sum[8]``'s SI pin, which had no access
+point. That attempt also legalized every cell on a changed net and used a
+hold margin of 12 ps (1,045 buffers). The committed stage locks every
+existing cell and reroutes every signal net, which took less time than the
+incremental attempt had taken to fail.
+
+The full sign-off of the variant, ``signoff run signoff/deq_top.toml -j 14
+--record``, ran on the ECO's results with the configuration of commit
+31d64f4.
+
+.. list-table:: Top, second pass against its ECO
+   :header-rows: 1
+
+   * - figure
+     - second pass
+     - ECO
+   * - setup, worst (SS)
+     - -40.0 ps at ``scan_out[0]``
+     - +15.1 ps, met in both modes at every corner
+   * - hold, worst
+     - -29.4 ps at SS (13 endpoints), -12.8 ps at FF (119)
+     - -1.8 ps at FF, 3 endpoints (``u_stage6/skid_data[31]`` to ``u_stage6/out_data[31]``, -0.4 and 0.0 ps on two more)
+   * - port register skew (limit 45.2 ps)
+     - 48.4 ps, 94 of 394
+     - 37.0 ps at SS, earliest ``u_exit/u_output/out_data[31]``
+   * - pins over the slew limit
+     - 40 at SS, up to 0.400 ns
+     - none, worst 0.303 ns at SS
+   * - IR drop (limit 1.2%)
+     - 1.57% on VDD, 1.53% on VSS
+     - 1.574% on VDD, 1.532% on VSS (the grid is unchanged)
+   * - power
+     - 331.4 mW
+     - 331.6 mW
+   * - DRC, LVS, routing
+     - 0 markers, met, met
+     - 0 markers in the 437 of 2,184 windows that the tool drew (2,806 s), met, met
+   * - gatesim, coverage, crossings, equivalence
+     - met
+     - met
+   * - mutants
+     - 25 of 30, bar 26
+     - 25 of 30, bar 26
+
+Clocks and electrical failed in that run only on their stale pending rows.
+Both rows were then removed, and ``signoff run signoff/deq_top.toml --only
+clocks,electrical --out build/scratch/top_eco_clocks`` passed both: port
+skew 37.0 ps at SS, clock-pin slew 58.6 ps at TT, pin slew 0.303 ns at SS.
+
+.. list-table:: Own checks on the final databases of both ECO variants
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan-node``, ``check-floorplan-top``
+     - PASS, PASS
+   * - ``check-slvt``
+     - PASS, node 0.2% (119 of 51,810), top 0.7% (227 of 32,915)
+   * - ``check-hops``
+     - PASS, 7 hops within 220.49 um
+   * - ``check-scan-shift``
+     - PASS, node 8 chains and top 9 chains, the top in 686 s
+   * - ``check-flat-timing``
+     - FAIL: func FF hold -1.8 ps at 3 endpoints, the misses that sign-off finds; func SS setup +15.1 ps, hold +7.8 ps; shift passes at both corners
+
+These ran one at a time with the ``make check-*`` targets, with the ECO
+variants' databases named on the command line for the floorplan, SLVT and
+hop checks. ``check-reset-x`` works on the RTL and did not run again.
+
+The committed top picture (``runs/top_final.png``) is of the second pass
+before the ECO, which added 508 buffers and took one out.
+
+The three hold misses appeared after the full reroute. The ECO's own
+timing, on the flow's parasitics with the new nets unannotated, had left
+6.0 ps of hold slack. They need a second, small hold round.
 
 Project checks
 --------------

@@ -123,3 +123,21 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 4,870
+   * - node ECO variant (round 2)
+     - node
+     - GDS, full sign-off, SIGNOFF PASS
+     - +11.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,992
+   * - top ECO on the second pass
+     - top
+     - GDS, full sign-off (24 of 34 pass; clocks and electrical failed only on stale pending rows and then passed)
+     - +15.1
+     - 0
+     - -1.8
+     - 0
+     - 0
+     - 4,909
