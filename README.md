@@ -63,8 +63,10 @@ need a second, small hold round. Its mutant score cannot reach the bar
 with the bench at the ports: the three survivors that change the datapath
 need a queue of two units in front of node 3 or node 4, and a stall of the
 estimate output fills the ring's 16 units back from the exit only as far as
-node 4. The IR drop lies on the path from the bumps into the nodes and
-needs a denser M7 over them, which moves the node's feed points.
+node 4. The IR drop is worst at the nodes' pins (11 mV, against about 3 mV
+at the spine's cells), so a denser M7 over the nodes is the next change to
+the grid. It moves the node's feed points, so the node's IR check runs
+again with it.
 
 ![routed top](runs/top_final.png)
 
