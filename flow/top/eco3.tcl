@@ -36,9 +36,13 @@
 # to repair_design as before. Hold and setup are then repaired to the same
 # margins as in the second round, and every signal net is routed again
 # (a reroute of only the changed nets stops with DRT-1231). Last, the
-# routed top is extracted with the flow's rules, and the driver of any net
-# still over 95% of the limit goes to the SLVT flavor of its cell, which
-# keeps the footprint and the wires.
+# routed and written top is extracted with the flow's rules, and the
+# step's log gives its worst transition and every pin over 95% of the
+# limit.
+#
+# The new buffers and their nets take names of their own
+# (eco3_long_buf*, eco3_long_net*): with one prefix for both, a buffer and
+# its net had the same name, which the Verilog netlist cannot hold.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -237,7 +241,7 @@ dict for {name row} [net_slews] {
     set x [expr {($drv_x + $load_x) / 2.0 / $dbu}]
     set y [expr {($drv_y + $load_y) / 2.0 / $dbu}]
     set inst [insert_buffer -net $sta_net -buffer_cell $long_buffer \
-      -location [list $x $y] -buffer_name eco3_long -net_name eco3_long]
+      -location [list $x $y] -buffer_name eco3_long_buf -net_name eco3_long_net]
     puts [format "eco3: %s at %.1f ps over %.1f um from %s: buffer at (%.1f, %.1f)" \
       $name $slew $span $driver_name $x $y]
     dict set buffered $name 1
@@ -324,7 +328,14 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# the routed top, extracted as the final report does
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# the constraints are unchanged: the derate and the nodes' limit above are
+# this step's own
+file copy -force [file join $::env(RESULTS_DIR) 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
+
+# the routed top, extracted as the final report does, to read the round's
+# result here. This comes after the database is written, because the
+# extraction drops the router's patches from the database in memory.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set routed_spef [file join $::env(RESULTS_DIR) eco3_routed.spef]
@@ -332,38 +343,8 @@ write_spef $routed_spef
 read_spef -corner slow $routed_spef
 read_spef -corner fast $routed_spef
 slew_summary "routed and extracted" $limit
-report_worst_slack -max -digits 4
-report_worst_slack -min -digits 4
-
-# the driver of each net still over 95% of the limit, to SLVT
-set swapped 0
 foreach row [hot_pins $limit $routed_share $routed_share] {
-  lassign $row name slew
-  set out [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
-  if {$out eq "NULL"} {
-    puts [format "eco3: routed: %s at %.1f ps has no driving cell" $name $slew]
-    continue
-  }
-  set inst [$out getInst]
-  set master [[$inst getMaster] getName]
-  set faster ""
-  if {[regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} name_sl]} {
-    set faster [[ord::get_db] findMaster $name_sl]
-  }
-  if {$faster eq "" || $faster eq "NULL"} {
-    puts [format "eco3: routed: %s at %.1f ps, driver %s (%s) not swapped" $name $slew [$inst getName] $master]
-    continue
-  }
-  puts [format "eco3: routed: %s %s to %s, %s at %.1f ps" [$inst getName] $master [$faster getName] $name $slew]
-  $inst swapMaster $faster
-  incr swapped
+  puts [format "eco3: routed: %s at %.1f ps, over 95%% of the limit" {*}$row]
 }
-puts "eco3: routed: $swapped drivers to SLVT"
-slew_summary "routed, after the swaps" $limit
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-# the constraints are unchanged: the derate and the nodes' limit above are
-# this step's own
-file copy -force [file join $::env(RESULTS_DIR) 6_final.sdc] [file join $::env(RESULTS_DIR) 6_1_fill.sdc]
