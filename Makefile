@@ -14,7 +14,7 @@ ECO_ROUND_CORES := 14
 node-synth node-floorplan node-global-place node-place node-cts node-grt node-route \
   node-final node-eco node-abstract: NUM_CORES = $(NODE_CORES)
 top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco: NUM_CORES = $(TOP_CORES)
-top-eco2 top-eco3: NUM_CORES = $(ECO_ROUND_CORES)
+top-eco2 top-eco3 top-eco4: NUM_CORES = $(ECO_ROUND_CORES)
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 STAGE := $(ROOT)/flow/stage.sh
@@ -253,7 +253,21 @@ top-eco3: top-eco2
 	   $(TOP_ECO3_ORFS) do-6_report do-gds" \
 	  $(BUILD)/top/stamps/eco2/final $(ROOT)/flow/top/eco3.tcl $(ROOT)/constraints/deq_top_nodes.sdc
 
-.PHONY: top-eco top-eco2 top-eco3
+# fourth round: a change of flavor of cells on the third round's routed
+# database, with no new routing, as the variant eco4, whose results the
+# sign-off takes
+TOP_ECO4_RESULTS := $(BUILD)/top/results/asap7/deq_top/eco4
+TOP_ECO4_ORFS = $(call orfs,top,FLOW_VARIANT=eco4)
+
+top-eco4: top-eco3
+	$(STAGE) $(BUILD)/top/stamps/eco4/final \
+	  "mkdir -p $(TOP_ECO4_RESULTS) && \
+	   cp $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.sdc $(TOP_ECO4_RESULTS)/ && \
+	   $(TOP_ECO4_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/eco4.tcl RUN_LOG_NAME_STEM=eco4 && \
+	   $(TOP_ECO4_ORFS) do-6_report do-gds" \
+	  $(BUILD)/top/stamps/eco3/final $(ROOT)/flow/top/eco4.tcl
+
+.PHONY: top-eco top-eco2 top-eco3 top-eco4
 
 top-late-report: top-final
 	$(STAGE) $(TOP_STAMPS)/late_report \
@@ -268,10 +282,10 @@ top-bumps: top-floorplan
 	  openroad -exit -no_init -no_splash $(ROOT)/flow/top/bumps.tcl
 
 # the picture of the top after its ECO rounds
-top-final-image: top-eco3
-	IMAGE_STAGE=6_final IMAGE_BOXES=$(TOP_ECO3_RESULTS)/6_final.boxes $(TOP_ECO3_ORFS) run \
+top-final-image: top-eco4
+	IMAGE_STAGE=6_final IMAGE_BOXES=$(TOP_ECO4_RESULTS)/6_final.boxes $(TOP_ECO4_ORFS) run \
 	  RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes_final
-	klayout -zz -r $(IMAGE) -rd boxes=$(TOP_ECO3_RESULTS)/6_final.boxes -rd png=$(ROOT)/runs/top_final.png -rd width=300 \
+	klayout -zz -r $(IMAGE) -rd boxes=$(TOP_ECO4_RESULTS)/6_final.boxes -rd png=$(ROOT)/runs/top_final.png -rd width=300 \
 	  -rd show="die macro logic flop buffer M9"
 
 .PHONY: top-cts top-grt top-route top-final top-late-report top-bumps top-final-image
@@ -295,7 +309,7 @@ node-feed-points: top-floorplan node-floorplan
 
 # both levels to GDS, the generated supply tables, then the sign-off command
 # on the node and the top and the project's own checks
-signoff: top-eco3 node-abstract top-bumps node-feed-points
+signoff: top-eco4 node-abstract top-bumps node-feed-points
 	git diff --exit-code signoff/deq_node.toml signoff/deq_top.toml
 	scripts/signoff_all.sh
 

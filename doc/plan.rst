@@ -444,7 +444,7 @@ with room for clock skew between the levels. The minimum delays are 0. In ``shif
 The nodes' timing views carry no transition limit on their pins, while
 each input feeds an input buffer whose limit is the kit's 320 ps. The
 top's ``constraints/deq_top_nodes.sdc``, read after ``deq_top.sdc`` by the
-top's second ECO round and by sign-off, gives every pin of the top that
+top's second and third ECO rounds and by sign-off, gives every pin of the top that
 limit, the nodes' pins among them.
 
 Test

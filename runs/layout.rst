@@ -606,8 +606,8 @@ first round's parasitics, with the new nets unannotated; after the full
 reroute five of them and four pins in ``u_stage6`` ended over 320 ps.
 They are listed in ``signoff/pending``, and ``signoff run
 signoff/deq_top.toml --only electrical --out build/scratch/top_elec`` then
-read the item as open. A third round with a wider margin, on this round's
-parasitics, has not been run.
+read the item as open. A third round on this round's parasitics followed
+(next section).
 
 .. list-table:: Own checks on the second round's results
    :header-rows: 1
@@ -631,6 +631,212 @@ parasitics, has not been run.
 
 These ran one at a time with the ``make check-*`` targets and the second
 round's databases. ``check-reset-x`` works on the RTL and did not run again.
+
+Third top ECO round
+~~~~~~~~~~~~~~~~~~~
+
+``make top-eco3`` runs ``flow/top/eco3.tcl`` on a copy of the second
+round's routed database, parasitics and constraints as the variant
+``eco3``, reading ``constraints/deq_top_nodes.sdc`` as well. The sign-off
+configuration, ``make signoff``, the own checks and the top picture took
+that variant until the fourth round. It ran on 14 threads, in 35 minutes.
+
+Two findings set its method. First, the flow's own extraction of the
+second round read the same 349.1 ps on ``u_node3/ld_data[125]`` as
+sign-off did, so the misses were in the layout and not in the extraction:
+that round's ``repair_design`` had judged every net that it changed with
+wire-load models (EST-0027, no parasitics estimated), so with no wire at
+all. Second, its reroute of every net had moved transitions on nets that
+it did not change by up to 40%: ``u_node7/cin_data[197]`` read 253 ps on
+the first round's parasitics and 341 ps after the second round.
+
+A first try of the round, with a script that was not committed, gave the
+drivers of 154 nets over 75% of the limit (70% at a node's pin) a larger
+size, added 17 slew buffers and 132 hold buffers, and routed every net
+again with 0 markers. Its own extraction then read two pins over the
+limit, up to 339.8 ps, and 321.9 ps after their drivers went to SLVT. One
+of the two, ``u_node7/cin_data[129]``, kept its wires (141 um on M5), and
+its capacitance still rose from 20.1 to 29.7 fF from its neighbours: the
+long buses into the nodes run side by side on M5, and a larger driver does
+not hold such a net to the limit through a reroute. That try was not
+signed off.
+
+The committed round therefore shortens the long nets:
+
+.. list-table:: Steps of the third top ECO round
+   :header-rows: 1
+
+   * - step
+     - effect
+   * - a buffer (BUFx4f, LVT) halfway from the driver to the loads of every
+       net over 60% of the limit at SS whose pins lie more than 100 um
+       apart, on the second round's extracted parasitics
+     - 485 nets
+   * - a larger inverter or buffer driving every shorter net over 75% of
+       the limit (70% at a node's pin)
+     - 44 drivers
+   * - ``repair_design``, 20% slew margin
+     - 6 misses, 1 cell resized, 7 buffers in 5 nets
+   * - ``repair_timing -setup``, margin 10 ps
+     - nothing to repair
+   * - ``repair_timing -hold``, margin 10 ps, the nodes' clock-to-output
+       taken 4% faster
+     - 314 buffers at 223 endpoints
+   * - legalization of the new and resized cells, detailed route of every
+       signal net
+     - 851 cells moved up to 3.4 um; 1,579 nets changed; 0 markers after
+       five passes (10,027, 808, 423, 3, 0), 25 minutes
+   * - the flow's extraction of the routed result, in the step
+     - worst input transition 288.8 ps, none over 320 ps; setup +12.5 ps,
+       hold +5.6 ps on the nodes' views
+
+The first sign-off of the round, at commit c107177, failed on two faults
+of the script, which commit 0bcd3dd mends. The new buffers and their
+nets took one prefix, so each buffer had the name of its net; no Verilog
+reader takes that, and rtl, structure, crossings, equiv, gatesim, power,
+ir and the scan-shift check failed on the netlist. And the step extracted
+the routed top before it wrote the database, which dropped the router's
+patches: routing and DRC failed on M2 minimum area and V1 enclosure.
+With the names apart and the write first, the round routed to the same
+figures.
+
+``make signoff`` then ran end to end at commit 0bcd3dd, on a ``build/``
+whose earlier stages were up to date (it rebuilt nothing but the two
+supply tables, which matched the committed ones). The node's sign-off
+ended with SIGNOFF PASS (28 checks), with the figures of commit cdcfd14.
+The top's passed 27 of 34 checks (five do not apply); mutants stayed open,
+and electrical failed only on the two rows of ``signoff/pending`` that
+listed the second round's slew misses, since nothing failed under them
+any more: no pin was over its limit at any corner, in either mode. The
+rows are removed.
+
+.. list-table:: Top, second ECO round against the third
+   :header-rows: 1
+
+   * - figure
+     - second round
+     - third round
+   * - setup, worst (SS)
+     - +16.8 ps
+     - +24.9 ps (to ``scan_out[3]``; +26.4 ps to a register)
+   * - hold, worst (FF)
+     - +6.0 ps
+     - +5.6 ps
+   * - port register skew (limit 45.2 ps)
+     - 43.8 ps
+     - 45.14 ps at SS
+   * - clock-pin slew at TT (limit 60 ps)
+     - 57.8 ps
+     - 55.5 ps
+   * - pins over the slew limit
+     - 9 at SS, up to 0.3491 ns
+     - none at any corner
+   * - IR drop (limit 1.2%)
+     - 1.08% (VDD 0.77%)
+     - 1.076% (VDD 0.772%)
+   * - power
+     - 331.7 mW
+     - 331.7 mW
+   * - cells placed, cell area
+     - 34,386, 5,018 um2
+     - 35,192, 5,101 um2
+   * - DRC, LVS, routing, levels, gatesim
+     - met
+     - met (DRC 0 markers in 437 of 2,184 windows, 2,355 s)
+   * - mutants
+     - 25 of 30, bar 26
+     - 25 of 30, bar 26
+
+The port register skew passes with 0.07 ps to spare
+(``u_exit/u_output/out_data[198]``'s clock pin at SS). The round placed no
+clock buffer; the reroute of every net, the clock nets among them, moved
+it from 43.8 ps.
+
+.. list-table:: Own checks in the ``make signoff`` run of commit 0bcd3dd
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-floorplan-node``, ``check-floorplan-top``
+     - PASS, PASS
+   * - ``check-slvt``
+     - PASS, node 0.2% (119 of 51,810), top 1.3% (468 of 35,192)
+   * - ``check-hops``
+     - PASS, 7 hops within 220.49 um
+   * - ``check-reset-x``
+     - PASS, every control output known for 200 clk cycles after reset
+   * - ``check-scan-shift``
+     - PASS, node 8 chains and top 9 chains, the top in 644 s
+   * - ``check-flat-timing``
+     - FAIL: func SS setup -3.7 ps at 1 endpoint, from
+       ``u_bridge/node_reg_req[3]`` through ``place9921`` (a BUFx2, LVT,
+       driving 17.3 fF, 118 ps at node 3's pin) into the enable of node 3's
+       ``u_mbist/u_bist_gate`` clock gate; three more endpoints on the same
+       line are met by 1.6 to 3.2 ps. The nodes' views read every path of
+       the top at +24.9 ps or better, so they read this one at least
+       28.6 ps better than flat timing does. Func FF hold +2.6 ps, shift
+       setup +89.2 ps and hold +5.8 ps pass; the second round's miss on
+       ``scan_in[1]`` is gone, its net now buffered halfway.
+
+``make signoff`` took 72 minutes and exited with an error, as its script
+does when any step fails: here the top's sign-off and the flat timing.
+
+With the two rows removed, a second full sign-off of ``eco3``
+(``signoff run signoff/deq_top.toml -j 8 --out build/scratch/top_rerun``)
+passed electrical (13 of 13 items) and every other check that it
+finished: 24 passed and 3 did not apply. It was stopped before the rest,
+DRC and mutants among them, had ended, when the fourth round below
+replaced ``eco3``.
+
+Fourth top ECO round
+~~~~~~~~~~~~~~~~~~~~
+
+The flat timing miss lies on a line of two small top cells,
+``u_bridge/_1968_`` (an INVx1, RVT) and ``place9921`` (a BUFx2, LVT,
+driving the 17.3 fF net to node 3's pin). A probe copy of
+``scripts/flat_timing.sh``, which gave the two cells their SLVT twins by
+``replace_cell`` before timing, read that path at +20.3 ps at func SS and
+left hold where it was (func FF +2.6 ps). ``make top-eco4`` makes that
+change in the database: ``flow/top/eco4.tcl`` swaps the two masters on a
+copy of the third round's ``6_final.odb`` as the variant ``eco4``, after
+checking that each instance exists with the master that it expects, and
+the stock ``6_report`` and ``gds`` steps finish the variant. An SLVT cell
+has the footprint and pins of its twins, so nothing is placed or routed
+again; the step took 7 minutes, most of it the final report. The sign-off
+configuration, ``make signoff``, the own checks and the picture now take
+``eco4``.
+
+Its full sign-off, ``signoff run signoff/deq_top.toml -j 14 --record
+--out build/scratch/top_eco4`` with the configuration that names ``eco4``
+and without the electrical rows, ended with SIGNOFF OPEN: 28 checks
+passed, five did not apply, and mutants (25 of 30 against 26) are open on
+the pending list. Its figures equal the third round's to the digits
+shown (setup +24.9 ps, hold +5.6 ps at FF, port skew 45.14 ps, clock-pin
+slew 55.5 ps, IR 1.076%, 331.7 mW, 35,192 cells, 5,101 um2; DRC 0 markers
+in 437 of 2,184 windows, 2,425 s), since the two cells lie on no path
+that the nodes' views read as the worst.
+
+.. list-table:: Own checks on the fourth round's results
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-flat-timing``
+     - PASS: func SS setup +20.3 ps, func FF hold +2.6 ps, shift SS setup
+       +89.2 ps, shift FF hold +5.8 ps
+   * - ``check-floorplan-node``, ``check-floorplan-top``
+     - PASS, PASS
+   * - ``check-slvt``
+     - PASS, node 0.2% (119 of 51,810), top 1.3% (470 of 35,192)
+   * - ``check-hops``
+     - PASS, 7 hops within 220.49 um
+   * - ``check-scan-shift``
+     - PASS, node 8 chains and top 9 chains, the top in 715 s
+
+These ran by the ``make check-*`` targets with the arguments that
+``scripts/signoff_all.sh`` gives them, on the ``eco4`` databases;
+``check-reset-x`` works on the RTL and passed in the ``make signoff`` run.
+A ``make signoff`` run with ``eco4`` as the last stage has not been made.
 
 Project checks
 --------------

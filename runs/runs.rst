@@ -168,3 +168,21 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 5,018
+   * - top rebuilt, third ECO round (``eco3``), ``make signoff`` at 0bcd3dd
+     - top
+     - GDS, full sign-off (27 of 34 pass; electrical failed only on the two stale pending rows, mutants open)
+     - +24.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,101
+   * - top rebuilt, fourth ECO round (``eco4``), two cells to SLVT
+     - top
+     - GDS, full sign-off, SIGNOFF OPEN (28 of 34 pass, mutants open; flat timing passes)
+     - +24.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,101

@@ -46,7 +46,7 @@ check-flat-timing:
 
 SCAN_NODE_NETLIST ?= build/node/results/asap7/deq_node/eco/6_final.v
 SCAN_NODE_CHAINS ?= build/node/results/asap7/deq_node/base/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/top/results/asap7/deq_top/eco3/6_final.v
+SCAN_TOP_NETLIST ?= build/top/results/asap7/deq_top/eco4/6_final.v
 SCAN_TOP_CHAINS ?= build/top/results/asap7/deq_top/base/scan_chains.txt
 SCAN_SHIFT_LEVELS ?= node top
 

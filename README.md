@@ -15,44 +15,48 @@ The design is **not signed off**. The RTL is frozen (see the specification's
 RTL freeze section, which lists the changes made since, each with its
 reason). The node is signed off: `signoff run signoff/deq_node.toml`
 ended with SIGNOFF PASS (28 checks) on the node after its ECO stage, at
-commit fb4495d and again, with equal figures, on the rebuilt node at
-commit cdcfd14. The top was rebuilt on a denser M7 grid over the nodes and
-taken through two ECO rounds. Its full sign-off passed 27 of 34 checks
-(five do not apply), slack, clocks, IR drop, DRC, LVS and levels among
-them. Two items are open at the top: electrical (9 pins up to 0.349 ns at SS against 0.32, five of
-them the nodes' input pins that the top now limits) and mutants (25 of 30
-against 26). They are listed below and in `signoff/pending`; with both rows there,
-`signoff run signoff/deq_top.toml --only electrical` reads the electrical
-item as open.
+commit fb4495d, again at commit cdcfd14 on the rebuilt node, and again in
+the `make signoff` run of commit 0bcd3dd, with equal figures each time.
+The top was rebuilt on a denser M7 grid over the nodes and taken through
+four ECO rounds, the last a change of flavor of two cells. Its full
+sign-off on that round (`signoff run signoff/deq_top.toml -j 14 --record`,
+variant `eco4`) ended with SIGNOFF OPEN: 28 checks passed, five do not
+apply, and mutants alone are open, on the pending list. The `make signoff` run of commit 0bcd3dd,
+on the third round, read FAIL on electrical only because
+`signoff/pending` still held the second round's two slew rows, which the
+command asks to remove once nothing fails under them; they are removed.
+One item of the command stays open at the top: mutants (25 of 30 against
+26), listed below and in `signoff/pending`. The project's own checks pass
+on the final databases, flat timing across the hierarchy among them.
 
 ## Targets and results
 
 Node figures come from its sign-off (`signoff run signoff/deq_node.toml
---record`) on the node's ECO variant, at commit fb4495d and again at
-commit cdcfd14 on the rebuilt node, with equal figures. Top figures come
-from the sign-off of the top's second ECO round (`signoff run
-signoff/deq_top.toml -j 12 --record`, variant `eco2`), run on the rebuild
-of commit 32ad2ca with the ECO scripts and configuration committed with
-these figures. Records are in [runs/layout.rst](runs/layout.rst). Every
+--record`) on the node's ECO variant, at commit fb4495d, at commit cdcfd14
+on the rebuilt node and in the `make signoff` run of commit 0bcd3dd, with
+equal figures. Top figures come from the sign-off of the top's fourth ECO
+round (`signoff run signoff/deq_top.toml -j 14 --record`, variant `eco4`),
+on the rebuild of commit 32ad2ca with the ECO scripts and configuration
+committed with these figures. Records are in [runs/layout.rst](runs/layout.rst). Every
 timing and power figure rests on the fakeram's abstract, typical-only
 model, so all of them are estimates.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps | 904.2 ps | node +11.2 ps; top +16.8 ps | met |
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps | 904.2 ps | node +11.2 ps; top +24.9 ps | met |
 | shift mode, 100 MHz | 10 ns | node and top met | met |
-| hold, 8 ps, every corner | 0 ps slack | node +3.5 ps; top +6.0 ps at FF | met |
-| clock-pin slew at TT | 60 ps | node met; top 57.8 ps | met |
-| port register skew | 5% of the period (45.2 ps) | node met; top 43.8 ps | met |
-| slew at every pin | Liberty's; at the top also the nodes' pins | node met; top 9 pins over at SS, up to 0.349 ns against 0.32 | open at the top |
+| hold, 8 ps, every corner | 0 ps slack | node +3.5 ps; top +5.6 ps at FF | met |
+| clock-pin slew at TT | 60 ps | node met; top 55.5 ps | met |
+| port register skew | 5% of the period (45.2 ps) | node met; top 45.14 ps at SS | met, 0.07 ps to spare at the top |
+| slew at every pin | Liberty's; at the top also the nodes' pins | node met; top met at every corner and mode (the flow's extraction of the routed round: worst 288.8 ps at SS against 320) | met |
 | chain rate | at least 8.064 M subcarriers/s | 128 cycles a subcarrier, 8.64 M/s (bench run `workload`) | met on RTL |
 | row loop | at most 16 cycles | 16 (assertion in `deq_estimate`, every run) | met on RTL |
 | chain hop | at most 5 cycles | 2 register stages (assertion in `deq_spine_stage`) | met on RTL |
 | node cells | 24,000 planned, 48,000 limit | 45,102 synthesized, 51,810 routed | within the limit, twice the plan |
-| top's own cells | 12,000 planned, 24,000 limit in the plan, 36,000 in sign-off | 23,591 synthesized, 34,386 placed after both ECO rounds | within the limits |
+| top's own cells | 12,000 planned, 24,000 limit in the plan, 36,000 in sign-off | 23,591 synthesized, 35,192 placed after three ECO rounds | within the limits |
 | node utilization | 53% | 53.2% at placement, 55.8% routed | met |
 | node aspect | 1.6 to 1.8 | 1.70 (106.704 x 181.44 um) | met |
-| static IR drop, 1x peak | 1.2% at each level | node 0.381%; top 1.08% (VSS; VDD 0.77%) | met |
+| static IR drop, 1x peak | 1.2% at each level | node 0.381%; top 1.076% (VSS; VDD 0.772%) | met |
 | power | none | node 40.8 mW (25.4 mW of it macros); top 331.7 mW | recorded |
 | DRC, LVS, routing | clean | node 0 markers; top 0 markers in the 437 of 2,184 windows that the tool drew, LVS and routing met at both levels | met |
 | crossings | listed | node 2 of 2, top 7 of 7 | met |
@@ -60,17 +64,21 @@ model, so all of them are estimates.
 | memory BIST on the final netlist | passes | bench run `bist` passes on both levels' synthesized and final netlists (gatesim 22 of 22 at each level) | met |
 | coverage | 90% lines and branches | top 98.9% and 98.5%, node 98.1% and 97.2% | met |
 | mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | open at the top |
-| flat timing across the hierarchy | met | func SS setup -2.1 ps on one path (`scan_in[1]` into node 0's chain); hold met at both corners (func FF +2.6 ps) | open |
+| flat timing across the hierarchy | met | func SS setup +20.3 ps, shift +89.2 ps; hold func FF +2.6 ps, shift FF +5.8 ps | met |
 
 The nodes' timing views carry no transition limit on their pins, and a
 probe of the rebuilt top found its nets into the nodes at up to 0.677 ns
-at SS. `constraints/deq_top_nodes.sdc` now limits every pin of the top to
-the kit's 320 ps; the second ECO round brought the nodes' pins down to
-five over, up to 0.349 ns, and its full reroute left four pins in
-`u_stage6` over as well. A third round with a wider slew margin is next.
-The flat timing miss is a func-mode path from a scan input through a
-buffer that the same round added; in `shift` it passes. The top's mutant
-score cannot reach the bar with the bench at the ports: the three
+at SS. `constraints/deq_top_nodes.sdc` limits every pin of the top to the
+kit's 320 ps. The second ECO round left nine pins over, up to 0.349 ns;
+the third (`make top-eco3`) buffered halfway every net over 60% of the
+limit whose pins lie more than 100 um apart, since a reroute moved such
+nets' transitions by up to 40%, and sign-off then read no pin over the
+limit. Flat timing across the hierarchy then missed one func-mode path by
+3.7 ps at SS, from the register bridge into a clock gate's enable in node
+3, which the nodes' views read at least 28.6 ps better; the fourth round
+(`make top-eco4`) gave the two top cells on that line their SLVT twins,
+with no new routing, and flat timing then passed at +20.3 ps.
+The top's mutant score cannot reach the bar with the bench at the ports: the three
 survivors that change the datapath need a queue of two units in front of
 node 3 or node 4, and a stall of the estimate output fills the ring's 16
 units back from the exit only as far as node 4.
@@ -93,21 +101,29 @@ It checks the locked limits, the design rules, every testbench run,
 coverage and mutants at both levels, the model's self-test, the node flow
 through global placement with its constraint and supply checks, the early
 sign-off of both levels, and the floorplan and scan check of the placed
-node. It passed from a clean checkout of commit 99637ca (9 steps passed,
+node. It passed from a clean checkout of commit 0bcd3dd (9 steps passed,
 0 failed).
 
 `make signoff` rebuilds both levels to GDS, with the ECO stages
-(`make node-eco`, `make top-eco`, `make top-eco2`), regenerates the two
-supply tables in `signoff/` and fails if they differ from the committed
-ones, and then runs `scripts/signoff_all.sh`: the sign-off command on the
-node and then the top, and the project's own checks on the final
-databases. It has not run end to end since the ECO stages joined it. This
-session's figures come from the same stages run one at a time through
-`make` from an empty `build/` (`NUM_CORES=8` for the node, 10 for the top
-and its first ECO, 14 for the second; the flow repeats exactly only at the
-same thread count), then
-the two sign-off runs and the own checks by their own commands. `make
-ir-trial` estimates the top's static drop for the committed grid before
+(`make node-eco`, `make top-eco`, `make top-eco2`, `make top-eco3`,
+`make top-eco4`), regenerates the two supply tables in `signoff/` and
+fails if they differ from the committed ones, and then runs
+`scripts/signoff_all.sh`: the sign-off command on the node and then the
+top, and the project's own checks on the final databases. Each layout
+stage runs at the thread count of the recorded runs (node 8, top and its
+first ECO 10, the later rounds 14), because the flow repeats exactly only
+at the same count; `NUM_CORES` on make's command line overrides them all.
+`make signoff` ran end to end at commit 0bcd3dd, when the third round was
+the last, on a `build/` whose stages were up to date: the node and the
+top to their second round had been built through `make` stage by stage
+from an empty `build/` for commit 99637ca, the third round then by `make
+top-eco3`, and every stage's stamp holds the hash of its command and of
+its inputs' contents. It exited with an error, as it does when any step
+fails: the top's sign-off (on the two stale pending rows) and the flat
+timing. The fourth round then ran by `make top-eco4`, and its sign-off and
+the own checks by their own commands with the same arguments. A run from
+a clean checkout in one piece, about five hours here, has not been made.
+`make ir-trial` estimates the top's static drop for the committed grid before
 the top is built (`scripts/ir_grid_trial.tcl`).
 
 ## Layout of the repository
