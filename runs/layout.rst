@@ -836,7 +836,53 @@ that the nodes' views read as the worst.
 These ran by the ``make check-*`` targets with the arguments that
 ``scripts/signoff_all.sh`` gives them, on the ``eco4`` databases;
 ``check-reset-x`` works on the RTL and passed in the ``make signoff`` run.
-A ``make signoff`` run with ``eco4`` as the last stage has not been made.
+That was before the run from a clean checkout below, which made every
+stage through ``eco4`` and ran the sign-off and the own checks in one piece.
+
+``make signoff`` from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` ran in one piece on a fresh clone of commit fa32866, with
+its own ``build/`` link to an empty folder, from 07:46 to 12:59 (5 h 13 min)
+on this 15-core machine, each stage at the thread count that the Makefile
+pins. It exited with status 0. Times, to the minute from the results' file
+dates: node synthesis to views 51 min, top synthesis to its final database
+66 min, the top's ECO rounds 38, 39, 40 and 7 min, and the supply tables
+and ``scripts/signoff_all.sh`` 71 min (the top's sign-off 32 min of it).
+
+Every layout result repeats the earlier build exactly. The node's three
+timing views and its LEF, and the top's ``6_final.odb`` and ``6_final.v``
+of ``base``, ``eco``, ``eco2``, ``eco3`` and ``eco4``, have the same
+SHA-256 as the build that the figures above came from. The synthesized top
+netlist differs only in the source paths of its ``src`` attributes, which
+name the checkout's folder. The GDS files were not compared byte for byte.
+The two supply tables that the run regenerates equalled the committed ones.
+
+.. list-table:: ``make signoff`` from a clean checkout of fa32866
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/deq_node.toml``
+     - SIGNOFF PASS, 28 checks (setup +11.2 ps, hold +3.5 ps, 40.8 mW)
+   * - ``signoff run signoff/deq_top.toml``
+     - SIGNOFF OPEN: 28 passed, five not applicable, mutants open (25 of
+       30 against 26, the same five survivors); setup +24.9 ps, hold
+       +5.6 ps, port skew 45.14 ps, clock-pin slew 55.5 ps, IR 1.076%,
+       331.7 mW, DRC 0 markers in 437 of 2,184 windows
+   * - ``check-floorplan-node``, ``check-floorplan-top``
+     - PASS, PASS
+   * - ``check-slvt``
+     - PASS, top 1.3% (470 of 35,192)
+   * - ``check-hops``
+     - PASS, 7 hops within 220.49 um
+   * - ``check-reset-x``
+     - PASS
+   * - ``check-scan-shift``
+     - PASS, node 8 chains, top 9 chains (593 s)
+   * - ``check-flat-timing``
+     - PASS: func SS setup +20.3 ps, func FF hold +2.6 ps, shift SS setup
+       +89.2 ps, shift FF hold +5.8 ps
 
 Project checks
 --------------

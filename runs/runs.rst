@@ -186,3 +186,21 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 5,101
+   * - node, ``make signoff`` from a clean checkout of fa32866
+     - node
+     - GDS, full sign-off, SIGNOFF PASS (28 checks); every result equal to the earlier build's
+     - +11.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,992
+   * - top, ``make signoff`` from a clean checkout of fa32866 (``eco4`` last)
+     - top
+     - GDS, full sign-off, SIGNOFF OPEN (28 of 34 pass, mutants open); own checks pass; databases equal to the earlier build's
+     - +24.9
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,101

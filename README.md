@@ -15,8 +15,12 @@ The design is **not signed off**. The RTL is frozen (see the specification's
 RTL freeze section, which lists the changes made since, each with its
 reason). The node is signed off: `signoff run signoff/deq_node.toml`
 ended with SIGNOFF PASS (28 checks) on the node after its ECO stage, at
-commit fb4495d, again at commit cdcfd14 on the rebuilt node, and again in
-the `make signoff` run of commit 0bcd3dd, with equal figures each time.
+commit fb4495d, again at commit cdcfd14 on the rebuilt node, in the `make
+signoff` run of commit 0bcd3dd, and in the `make signoff` run from a clean
+checkout of commit fa32866, with equal figures each time. That last run
+rebuilt both levels from an empty `build/` to GDS through every ECO round
+and ran both sign-offs and the own checks in one piece (5 h 13 min, exit
+status 0); every database it made equals the earlier build's.
 The top was rebuilt on a denser M7 grid over the nodes and taken through
 four ECO rounds, the last a change of flavor of two cells. Its full
 sign-off on that round (`signoff run signoff/deq_top.toml -j 14 --record`,
@@ -37,7 +41,8 @@ on the rebuilt node and in the `make signoff` run of commit 0bcd3dd, with
 equal figures. Top figures come from the sign-off of the top's fourth ECO
 round (`signoff run signoff/deq_top.toml -j 14 --record`, variant `eco4`),
 on the rebuild of commit 32ad2ca with the ECO scripts and configuration
-committed with these figures. Records are in [runs/layout.rst](runs/layout.rst). Every
+committed with these figures, and the `make signoff` run from a clean
+checkout of commit fa32866 read the same figures at both levels. Records are in [runs/layout.rst](runs/layout.rst). Every
 timing and power figure rests on the fakeram's abstract, typical-only
 model, so all of them are estimates.
 
@@ -121,8 +126,14 @@ top-eco3`, and every stage's stamp holds the hash of its command and of
 its inputs' contents. It exited with an error, as it does when any step
 fails: the top's sign-off (on the two stale pending rows) and the flat
 timing. The fourth round then ran by `make top-eco4`, and its sign-off and
-the own checks by their own commands with the same arguments. A run from
-a clean checkout in one piece, about five hours here, has not been made.
+the own checks by their own commands with the same arguments.
+`make signoff` then ran in one piece from a clean checkout of commit
+fa32866 with an empty `build/` (5 h 13 min on 15 cores, exit status 0):
+node SIGNOFF PASS, top SIGNOFF OPEN with mutants alone open, every own
+check passed, and the node's views and LEF and the top's databases of
+every round had the same SHA-256 as the earlier build's
+([runs/layout.rst](runs/layout.rst), section "`make signoff` from a clean
+checkout").
 `make ir-trial` estimates the top's static drop for the committed grid before
 the top is built (`scripts/ir_grid_trial.tcl`).
 
