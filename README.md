@@ -106,7 +106,7 @@ It checks the locked limits, the design rules, every testbench run,
 coverage and mutants at both levels, the model's self-test, the node flow
 through global placement with its constraint and supply checks, the early
 sign-off of both levels, and the floorplan and scan check of the placed
-node. It passed from a clean checkout of commit 428728e (9 steps passed,
+node. It passed from a clean checkout of commit 835606d (9 steps passed,
 0 failed).
 
 `make signoff` rebuilds both levels to GDS, with the ECO stages
