@@ -516,8 +516,27 @@ against 1.42% for the old one; with the straps shifted by 1 um it read
 0.85%. The static drop limit of 3% at 1.25 x peak power is
 split into 1.5% inside the node from its straps and 1.5% from bump to node
 straps, 1.2% each at 1 x. The node's drop is measured with its M6 straps
-fed only where the top's M7 straps cross them, in both orientations, so
-the drop along M6 is counted.
+fed only where the top's M7 straps cross them, so the drop along M6 is
+counted. Both orientations are read and the one with fewer crossings (MY)
+is solved, and that one node run stands for the R0 instances too.
+
+The sign-off solves each level alone and holds it to 1.2%. The drop from
+bump to instance is the sum of the two, and ``make check-ir-sum``
+(``scripts/ir_sum.py``) measures it from the two levels' voltage tables.
+For each rail and node instance it adds the top's drop at the instance's
+pins to the node's worst drop from its straps, scales the sum by 1.25 and
+holds it to 3%, and the node's part to 1.5%. Percentages are of the
+0.70 V at which the sign-off solves, the typical corner's supply.
+``make ir-maps`` draws the same tables as maps.
+
+The power that both levels are solved at overstates the memories. The
+sign-off adds the specification's 4 mW per 256x128 and 2.5 mW per 256x64
+macro to the fakeram Liberty's own power of about 3.1 mW a macro, so the
+memories of a node draw 25.4 mW against the specification's 13 mW, out of
+40.8 mW for the node (node sign-off of ``make signoff`` at commit
+0bcd3dd). Every drop figure is therefore pessimistic by the current of
+12.4 mW a node. The fakeram model is typical only, so the drop figures are
+estimates.
 
 Lane count
 ----------

@@ -64,3 +64,22 @@ check-scan-shift:
 	  esac; \
 	done; \
 	exit $$status
+
+IR_TOP_TABLES ?= build/signoff/deq_top/ir
+IR_NODE_TABLES ?= build/signoff/deq_node/ir
+IR_TOP_DEF ?= build/top/results/asap7/deq_top/eco4/6_final.def
+IR_NODE_DEF ?= build/node/results/asap7/deq_node/eco/6_final.def
+# IR_SUM_ARGS=--selftest feeds the check bad tables, --verbose lists every node
+IR_SUM_ARGS ?=
+
+.PHONY: check-ir-sum ir-maps
+
+check-ir-sum:
+	python3 scripts/ir_sum.py --top $(IR_TOP_TABLES) --node $(IR_NODE_TABLES) $(IR_SUM_ARGS)
+
+ir-maps:
+	python3 scripts/ir_maps.py --top $(IR_TOP_TABLES) --node $(IR_NODE_TABLES) \
+	  --top-def $(IR_TOP_DEF) --node-def $(IR_NODE_DEF) \
+	  --lef build/node/abstract/deq_node.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  --bumps signoff/deq_top.toml --out runs/ir

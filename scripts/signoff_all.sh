@@ -34,6 +34,8 @@ step() {
 # the node's figures and verdict from the node's own run
 step signoff-node signoff run signoff/deq_node.toml -j "$jobs" --record
 step signoff-top signoff run signoff/deq_top.toml -j "$jobs" --record
+step ir-sum make check-ir-sum
+step ir-maps make ir-maps
 
 # own checks
 step floorplan-node make check-floorplan-node CHECK_NODE_ODB="$node_odb"
