@@ -13,6 +13,7 @@ TOP_CORES := 10
 ECO_ROUND_CORES := 14
 node-synth node-floorplan node-global-place node-place node-cts node-grt node-route \
   node-final node-eco node-abstract: NUM_CORES = $(NODE_CORES)
+node-views: NUM_CORES = 2
 top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco: NUM_CORES = $(TOP_CORES)
 top-eco2 top-eco3 top-eco4: NUM_CORES = $(ECO_ROUND_CORES)
 ROOT := $(abspath .)
@@ -155,6 +156,25 @@ node-abstract: $(VIEW_TARGET)
 
 .PHONY: node-eco
 
+# views of the node whose checks are indexed by the data and clock pins'
+# transitions and whose pins carry their first cells' limits, written at
+# each corner over a sweep of transitions and joined by merge_views.py, the
+# corners side by side at two threads each
+VIEWS := $(BUILD)/node/views
+VIEW_CLOCK_SLEWS := 0 30 60 120
+VIEW_DATA_SLEWS := 0 40 80 160 320
+VIEW_MEASURE_SLEWS := 30 80
+
+node-views: node-eco
+	$(STAGE) $(BUILD)/node/stamps/views \
+	  "VIEW_CLOCK_SLEWS='$(VIEW_CLOCK_SLEWS)' VIEW_DATA_SLEWS='$(VIEW_DATA_SLEWS)' \
+	   VIEW_MEASURE_SLEWS='$(VIEW_MEASURE_SLEWS)' $(ROOT)/flow/node/views.sh $(VIEWS) \
+	   $(FLOW_HOME) $(ROOT)/flow/node/config.mk $(BUILD)/node eco" \
+	  $(BUILD)/node/stamps/eco/final $(ROOT)/flow/node/views.sh $(ROOT)/flow/node/views.tcl \
+	  $(ROOT)/flow/node/merge_views.py
+
+.PHONY: node-views
+
 node-image: node-eco
 	IMAGE_STAGE=6_final IMAGE_BOXES=$(NODE_ECO_RESULTS)/6_final.boxes $(NODE_ECO_ORFS) run \
 	  RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes
@@ -289,6 +309,76 @@ top-final-image: top-eco4
 	  -rd show="die macro logic flop buffer M9"
 
 .PHONY: top-cts top-grt top-route top-final top-late-report top-bumps top-final-image
+
+# the top on the node's new views (flow/top/closure.mk), as the variant
+# closure, beside the rounds above until it signs off as well
+CLOSURE_CONFIG := $(ROOT)/flow/top/closure.mk $(TOP_CONFIG)
+CLOSURE_STAMPS := $(BUILD)/top/stamps/closure
+CLOSURE_RESULTS := $(BUILD)/top/results/asap7/deq_top/closure
+closure_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/top/closure.mk WORK_HOME=$(BUILD)/top FLOW_VARIANT=$(1) \
+  DONT_USE_CELLS='$(if $(3),$(3),$(DONT_USE))' $(2)
+CLOSURE_ORFS = $(call closure_orfs,closure,)
+CLOSURE_SYNTH_ORFS = $(call closure_orfs,closure,,$(SYNTH_DONT_USE))
+
+top-closure-synth top-closure-floorplan top-closure-place top-closure-cts top-closure-grt \
+  top-closure-route top-closure-final: NUM_CORES = $(TOP_CORES)
+
+top-closure-synth: node-views
+	$(STAGE) $(CLOSURE_STAMPS)/synth \
+	  "$(CLOSURE_SYNTH_ORFS) do-yosys-canonicalize do-yosys do-1_synth" \
+	  $(TOP_RTL) $(CLOSURE_CONFIG) $(BUILD)/node/stamps/views
+
+top-closure-floorplan: top-closure-synth
+	$(STAGE) $(CLOSURE_STAMPS)/floorplan "$(CLOSURE_ORFS) do-floorplan" \
+	  $(CLOSURE_STAMPS)/synth $(CLOSURE_CONFIG) $(TOP_FLOORPLAN)
+
+top-closure-place: top-closure-floorplan
+	$(STAGE) $(CLOSURE_STAMPS)/place \
+	  "$(CLOSURE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
+	  $(CLOSURE_STAMPS)/floorplan $(CLOSURE_CONFIG) $(PLACE_HOOKS) $(ROOT)/flow/top/post_global_place.tcl
+
+top-closure-cts: top-closure-place
+	$(STAGE) $(CLOSURE_STAMPS)/cts "$(CLOSURE_ORFS) do-4_1_cts do-4_cts" \
+	  $(CLOSURE_STAMPS)/place $(TOP_LATE) $(CTS_HOOKS)
+
+top-closure-grt: top-closure-cts
+	$(STAGE) $(CLOSURE_STAMPS)/grt "$(CLOSURE_ORFS) do-5_1_grt" \
+	  $(CLOSURE_STAMPS)/cts $(TOP_LATE)
+
+top-closure-route: top-closure-grt
+	$(STAGE) $(CLOSURE_STAMPS)/route \
+	  "$(CLOSURE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
+	  $(CLOSURE_STAMPS)/grt $(TOP_LATE)
+
+top-closure-final: top-closure-route
+	$(STAGE) $(CLOSURE_STAMPS)/final "$(CLOSURE_ORFS) do-finish do-gds" \
+	  $(CLOSURE_STAMPS)/route $(TOP_LATE) $(NODE_ECO_RESULTS)/6_final.gds
+
+# the one ECO round on the routed closure variant, as closure_eco, whose
+# results its sign-off takes
+CLOSURE_ECO_RESULTS := $(BUILD)/top/results/asap7/deq_top/closure_eco
+CLOSURE_ECO_ORFS = $(call closure_orfs,closure_eco,)
+
+top-closure-eco: NUM_CORES = $(TOP_CORES)
+top-closure-eco: top-closure-final
+	$(STAGE) $(BUILD)/top/stamps/closure_eco/final \
+	  "mkdir -p $(CLOSURE_ECO_RESULTS) && \
+	   cp $(CLOSURE_RESULTS)/6_final.odb $(CLOSURE_RESULTS)/6_final.sdc $(CLOSURE_RESULTS)/6_final.spef $(CLOSURE_ECO_RESULTS)/ && \
+	   $(CLOSURE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/closure_eco.tcl RUN_LOG_NAME_STEM=eco && \
+	   $(CLOSURE_ECO_ORFS) do-6_report do-gds" \
+	  $(CLOSURE_STAMPS)/final $(ROOT)/flow/top/closure_eco.tcl
+
+# the routed closure top without its fill and straps: nodes, spine cells
+# and ports
+top-closure-image: top-closure-eco
+	IMAGE_STAGE=6_final IMAGE_BOXES=$(CLOSURE_ECO_RESULTS)/6_final.boxes $(CLOSURE_ECO_ORFS) run \
+	  RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes_final
+	klayout -zz -r $(IMAGE) -rd boxes=$(CLOSURE_ECO_RESULTS)/6_final.boxes -rd png=$(ROOT)/runs/top_closure.png \
+	  -rd width=300 -rd show="die macro logic flop buffer pin"
+
+.PHONY: top-closure-synth top-closure-floorplan top-closure-place top-closure-cts \
+  top-closure-grt top-closure-route top-closure-final top-closure-eco top-closure-image
 
 top-report: top-place
 	$(STAGE) $(TOP_STAMPS)/report \

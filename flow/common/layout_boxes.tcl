@@ -17,6 +17,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[$master getType] eq "CORE_WELLTAP" || [string match ENDCAP* [$master getType]]} {
     set kind tap
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    set kind fill
   } elseif {[string match SDF* $name] || [string match DFF* $name]} {
     set kind flop
   } elseif {[string match BUF* $name] || [string match HB* $name]} {
@@ -25,6 +27,17 @@ foreach inst [$block getInsts] {
     set kind logic
   }
   box $out $kind [$inst getBBox]
+}
+# ports as marks of 3 um, since their shapes are far below a pixel
+set mark [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set shape [$bterm getBBox]
+  set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+  set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+  puts $out "pin [expr {$x - $mark}] [expr {$y - 2 * $mark}] [expr {$x + $mark}] [expr {$y}]"
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {

@@ -1,0 +1,78 @@
+# registers of each stream interface of clk, by the fanout of its input
+# ports and the fanin of its output ports, with the box beside the
+# interface's pins at the north end that they are placed in (um). The
+# boxes lie in the strip between the node columns' north edge and the core
+# edge, the load input's over the west column and the spine, the estimate
+# output's beside the ring exit.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set middle [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
+set port_boxes [list \
+  load [list s_axis_load_* [expr {$middle - 57.5}] 736.0 [expr {$middle - 7.5}] 773.0] \
+  estimate [list m_axis_est_* [expr {$middle + 12.5}] 736.0 [expr {$middle + 72.5}] 773.0]]
+
+# a walk through the logic from the ports to the first registers, forward
+# from inputs and backward from outputs
+proc interface_registers {pattern} {
+  set registers {}
+  foreach direction {input output} {
+    set registers [dict merge $registers [walk_to_registers $pattern $direction]]
+  }
+  if {[dict size $registers] < 10} {
+    error "port registers: only [dict size $registers] registers behind $pattern"
+  }
+  return [dict values $registers]
+}
+
+proc walk_to_registers {pattern direction} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [string tolower [$bterm getIoType]] eq $direction} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen {}
+  set registers {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      if {$direction eq "input"} {
+        set iterms {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend iterms $iterm
+          }
+        }
+      } else {
+        set iterms [$net getFirstOutput]
+        if {$iterms eq "NULL"} {
+          set iterms {}
+        }
+      }
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[$master isSequential] || [string match ICG* [$master getName]]} {
+          dict set registers [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($direction eq "input" && [$other isOutputSignal]) ||
+              ($direction eq "output" && [$other isInputSignal])} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $registers
+}
