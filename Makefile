@@ -418,3 +418,6 @@ ir-trial: node-abstract
 
 # project checks
 include scripts/checks.mk
+
+# hand-off views, pin table and their checks
+include flow/handoff.mk

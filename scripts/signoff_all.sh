@@ -46,5 +46,8 @@ step reset-x make check-reset-x
 step scan-shift make check-scan-shift
 step flat-timing make check-flat-timing
 
+# hand-off views from the signed-off databases and parasitics
+step handoff make handoff
+
 printf '%s\n' "${results[@]}" | tee "$out/summary.txt"
 [ "$failed" -eq 0 ]
