@@ -64,6 +64,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure",
+      "+test=trickle",
       "+test=reset_clk",
       "+test=reset_ctl",
       "+test=reset_min",

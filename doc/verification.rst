@@ -110,6 +110,12 @@ runs.
        and never above 16. The run ends with 4 more blocks and twelve
        rounds of a stall of 1,200 to 3,000 cycles and a release of 20 to
        420 cycles, every estimate checked against the model.
+   * - ``trickle``
+     - 2 blocks. The output is stalled until ``RING_UNITS`` reads 16, then
+       one unit is let out at a time, each followed by a stall of 564
+       cycles, so that node 4's staging drains during its tail period. The
+       run ends with ``BLOCKS`` reading 2 and the idle status, every
+       estimate checked against the model.
    * - ``reset_clk``
      - ``rst_n`` alone with the ring busy, a sample packet open and a read in
        flight that has not reached ``clk``. The read ends with 0xFFFFFFFF and
@@ -320,7 +326,9 @@ its tail period up to 162 times in one run, but never with a unit waiting
 in its chain input, and no skid of stages 2 to 4 loaded. Releasing a stall
 does not help, because new units need about 550 cycles to reach node 4 and
 node 5 drains its queue in about 512. Each of the three mutants, applied
-to its one instance in a copy of the RTL, passed all eleven runs.
+to its one instance in a copy of the RTL, passed all eleven runs. The
+twelfth run, ``trickle``, came later from a third attempt; it is described
+with its results in the run record of the function checks.
 
 On the synthesized top netlist, with the nodes as RTL, every run passed
 from a start of all ones. From the three random starts every run stopped at

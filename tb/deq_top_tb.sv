@@ -1085,6 +1085,37 @@ module deq_top_tb;
       check_idle_status(1'b1);
     endtask
 
+    task run_trickle();
+      logic [31:0] value;
+      longint stop;
+      set_group_last(5);
+      send_channel(6, 256, 256);
+      send_block(0, 256, SAMPLE_BEATS);
+      send_block(1, 256, SAMPLE_BEATS);
+
+      // fill the ring
+      stall = 1'b1;
+      stop = cycle + 20000;
+      value = 0;
+      while (value != RING_LIMIT && cycle < stop && !failed)
+        reg_read(address(TOP, RING_UNITS), value);
+      if (value != RING_LIMIT)
+        fail($sformatf("RING_UNITS reads %0d with the output stalled, expected %0d", value, RING_LIMIT));
+
+      // one unit out, then a stall. at 2 lanes a stall of 560 to 572 cycles lets node 4's
+      // output staging drain inside its tail period, so node 4 claims it as the tail ends
+      while (expected.size() > 0 && !failed) begin
+        stall = 1'b0;
+        wait_beats((beats_out / lanes + 1) * lanes, 20000);
+        stall = 1'b1;
+        wait_clk(564);
+      end
+      stall = 1'b0;
+      wait_idle(20000);
+      reg_expect(address(TOP, BLOCKS), 2, 32'hffffffff, "BLOCKS");
+      check_idle_status(1'b1);
+    endtask
+
     task run_reset_clk();
       logic [31:0] value;
       bit interrupted;
@@ -1720,6 +1751,7 @@ module deq_top_tb;
       "reload": tasks.run_reload();
       "bank": tasks.run_bank();
       "random": tasks.run_random();
+      "trickle": tasks.run_trickle();
       default: fail($sformatf("unknown test %s", test));
     endcase
     tasks.pass();
