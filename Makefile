@@ -314,6 +314,7 @@ top-final-image: top-eco4
 # closure, beside the rounds above until it signs off as well
 CLOSURE_CONFIG := $(ROOT)/flow/top/closure.mk $(TOP_CONFIG)
 CLOSURE_STAMPS := $(BUILD)/top/stamps/closure
+CLOSURE_PORT_HOOKS := $(ROOT)/flow/top/port_registers.tcl $(ROOT)/flow/top/closure_place.tcl
 CLOSURE_RESULTS := $(BUILD)/top/results/asap7/deq_top/closure
 closure_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/top/closure.mk WORK_HOME=$(BUILD)/top FLOW_VARIANT=$(1) \
@@ -336,11 +337,13 @@ top-closure-floorplan: top-closure-synth
 top-closure-place: top-closure-floorplan
 	$(STAGE) $(CLOSURE_STAMPS)/place \
 	  "$(CLOSURE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
-	  $(CLOSURE_STAMPS)/floorplan $(CLOSURE_CONFIG) $(PLACE_HOOKS) $(ROOT)/flow/top/post_global_place.tcl
+	  $(CLOSURE_STAMPS)/floorplan $(CLOSURE_CONFIG) $(PLACE_HOOKS) $(ROOT)/flow/top/post_global_place.tcl \
+	  $(CLOSURE_PORT_HOOKS)
 
 top-closure-cts: top-closure-place
 	$(STAGE) $(CLOSURE_STAMPS)/cts "$(CLOSURE_ORFS) do-4_1_cts do-4_cts" \
-	  $(CLOSURE_STAMPS)/place $(TOP_LATE) $(CTS_HOOKS)
+	  $(CLOSURE_STAMPS)/place $(TOP_LATE) $(CTS_HOOKS) $(CLOSURE_PORT_HOOKS) \
+	  $(ROOT)/flow/top/closure_pre_cts.tcl $(ROOT)/flow/top/closure_post_cts.tcl
 
 top-closure-grt: top-closure-cts
 	$(STAGE) $(CLOSURE_STAMPS)/grt "$(CLOSURE_ORFS) do-5_1_grt" \

@@ -124,6 +124,71 @@ proc slvt_master {master} {
   return $found
 }
 
+# the worst transition at SS on each net, over its input pins, whether a
+# node's input pin is among them, and the net
+proc net_slews {} {
+  set nets {}
+  foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq ""} {
+      continue
+    }
+    set fall [get_property $pin slew_max_fall]
+    if {$fall > $slew} {
+      set slew $fall
+    }
+    set name [get_full_name $pin]
+    set node [expr {[string match {u_node[0-9]/*} $name] && [llength [split $name /]] == 2}]
+    set net [get_nets -of_objects $pin]
+    set key [get_full_name $net]
+    if {[dict exists $nets $key]} {
+      lassign [dict get $nets $key] worst has_node
+      if {$slew > $worst} {
+        set worst $slew
+      }
+      dict set nets $key [list $worst [expr {$has_node || $node}] $net]
+    } else {
+      dict set nets $key [list $slew $node $net]
+    }
+  }
+  return $nets
+}
+
+# half the perimeter of the box of a net's pins, in um, and the centre of
+# its loads
+proc net_span {net} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  set lx 0.0
+  set ly 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+      continue
+    }
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isInputSignal]} {
+      set lx [expr {$lx + $x}]
+      set ly [expr {$ly + $y}]
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2 || $loads == 0} {
+    return {0.0 0 0}
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  return [list $span [expr {$lx / $loads}] [expr {$ly / $loads}]]
+}
+
 slew_summary "extracted, before the round" $limit
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4

@@ -1,7 +1,7 @@
 # Port registers that global placement pulls toward their logic in the
-# spine are clocked by far branches of the tree, and they set the spread of
-# the port registers' clock arrival. Each interface's registers outside its
-# box move to the nearest point inside it before the chains are stitched.
+# spine are clocked by far branches of the tree and set the spread of the
+# port registers' clock arrival. Each interface's registers outside its box
+# move to the nearest point inside it before the chains are stitched.
 source [file join [file dirname [info script]] port_registers.tcl]
 
 foreach {name box} $port_boxes {

@@ -1,6 +1,6 @@
 # The ungated port registers get a clock net of their own, driven from
 # their centre, so that the tree builder gives them one compact subtree
-# and balances it against the rest. Its buffer must not be on the tree
+# instead of a long last stage from a branch point in the spine. Its buffer must not be on the tree
 # builder's list, which would take the net for a built tree and skip clk.
 source [file join [file dirname [info script]] .. common pre_cts.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]

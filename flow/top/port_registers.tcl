@@ -1,9 +1,10 @@
-# registers of each stream interface of clk, by the fanout of its input
-# ports and the fanin of its output ports, with the box beside the
-# interface's pins at the north end that they are placed in (um). The
-# boxes lie in the strip between the node columns' north edge and the core
-# edge, the load input's over the west column and the spine, the estimate
-# output's beside the ring exit.
+# registers of each stream interface of clk that meet its ports through
+# buffers, inverters and at most one logic cell, with the box beside the interface's pins
+# at the north end that they are placed in (um). The boxes lie in the
+# strip between the node columns' north edge and the core edge, the load
+# input's over the west column and the spine, the estimate output's beside
+# the ring exit. The interface's control registers, whose logic spans the
+# spine, are left where placement puts them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set middle [expr {[[$block getDieArea] dx] / 2.0 / $dbu}]
@@ -11,8 +12,6 @@ set port_boxes [list \
   load [list s_axis_load_* [expr {$middle - 57.5}] 736.0 [expr {$middle - 7.5}] 773.0] \
   estimate [list m_axis_est_* [expr {$middle + 12.5}] 736.0 [expr {$middle + 72.5}] 773.0]]
 
-# a walk through the logic from the ports to the first registers, forward
-# from inputs and backward from outputs
 proc interface_registers {pattern} {
   set registers {}
   foreach direction {input output} {
@@ -24,19 +23,22 @@ proc interface_registers {pattern} {
   return [dict values $registers]
 }
 
+# forward from inputs and backward from outputs, through buffers,
+# inverters and one logic cell, to the first registers
 proc walk_to_registers {pattern direction} {
   set block [ord::get_db_block]
   set nets {}
   foreach bterm [$block getBTerms] {
     if {[string match $pattern [$bterm getName]] && [string tolower [$bterm getIoType]] eq $direction} {
-      lappend nets [$bterm getNet]
+      lappend nets [list [$bterm getNet] 0]
     }
   }
   set seen {}
   set registers {}
   while {[llength $nets]} {
     set next {}
-    foreach net $nets {
+    foreach entry $nets {
+      lassign $entry net depth
       if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
         continue
       }
@@ -57,17 +59,21 @@ proc walk_to_registers {pattern direction} {
       foreach iterm $iterms {
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isBlock]} {
+        if {[$master isSequential]} {
+          dict set registers [$inst getName] $inst
           continue
         }
-        if {[$master isSequential] || [string match ICG* [$master getName]]} {
-          dict set registers [$inst getName] $inst
+        set level $depth
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+          incr level
+        }
+        if {$level > 1} {
           continue
         }
         foreach other [$inst getITerms] {
           if {($direction eq "input" && [$other isOutputSignal]) ||
               ($direction eq "output" && [$other isInputSignal])} {
-            lappend next [$other getNet]
+            lappend next [list [$other getNet] $level]
           }
         }
       }
