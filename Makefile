@@ -301,12 +301,13 @@ top-bumps: top-floorplan
 	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(ROOT)/signoff/deq_top.toml \
 	  openroad -exit -no_init -no_splash $(ROOT)/flow/top/bumps.tcl
 
-# the picture of the top after its ECO rounds
+# the picture of the top after its ECO rounds: nodes, spine cells and
+# ports, without fill and straps
 top-final-image: top-eco4
 	IMAGE_STAGE=6_final IMAGE_BOXES=$(TOP_ECO4_RESULTS)/6_final.boxes $(TOP_ECO4_ORFS) run \
 	  RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes_final
 	klayout -zz -r $(IMAGE) -rd boxes=$(TOP_ECO4_RESULTS)/6_final.boxes -rd png=$(ROOT)/runs/top_final.png -rd width=300 \
-	  -rd show="die macro logic flop buffer M9"
+	  -rd show="die macro logic flop buffer pin"
 
 .PHONY: top-cts top-grt top-route top-final top-late-report top-bumps top-final-image
 

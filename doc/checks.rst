@@ -38,6 +38,18 @@ the project root.
    * - ``check-flat-timing``
      - ``scripts/flat_timing.sh``, ``scripts/flat_timing.tcl``
      - final netlists and parasitics of both levels
+   * - ``check-ir-sum``
+     - ``scripts/ir_sum.py`` (``IR_SUM_ARGS=--selftest`` for its selftest)
+     - voltage tables of both levels' sign-off runs
+   * - ``check-pin-order``
+     - ``scripts/check_pin_order.sh``, ``flow/node/pin_table.tcl``,
+       ``flow/node/placed_pins.tcl``
+     - routed node and top databases, ``flow/node/pin_order.txt``,
+       ``doc/node_pins.csv``
+   * - ``check-handoff``
+     - ``scripts/handoff_check.sh``, ``scripts/handoff_check.tcl``,
+       ``scripts/handoff_gds.py``
+     - ``build/handoff/`` and its manifest
 
 The databases default to ``3_place.odb`` of each level's base variant.
 ``CHECK_NODE_ODB`` and ``CHECK_TOP_ODB`` select another stage, for example

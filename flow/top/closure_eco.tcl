@@ -287,31 +287,53 @@ foreach row $left {
 }
 
 repair_design -slew_margin $slew_margin -cap_margin 10
+
+# The new and resized cells are legalized before timing repair, so that it
+# judges its own nets with their wires. On the
+# extracted parasitics alone it judged them without wire (EST-0027), and
+# hold buffers that it put on the load input's paths read 100 ps of setup
+# short once routed.
+proc legalize_changes {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# placement estimates for the new and changed nets, the extracted
+# parasitics again for the rest. Global-route estimates fail here, since
+# the incremental router holds routes of the changed nets alone and repair
+# stops with RSZ-0074 on the others.
+proc annotate {spef} {
+  estimate_parasitics -placement
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  report_worst_slack -max -digits 4
+  report_worst_slack -min -digits 4
+}
+
+legalize_changes $masters
+global_route -end_incremental
+annotate $spef
+
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 
 # hold, with the nodes' clock-to-output taken faster
 set_timing_derate -early -cell_delay $node_early_derate [get_cells u_node*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_timing_derate -early -cell_delay $early_derate [get_cells u_node*]
-report_worst_slack -max -digits 4
-report_worst_slack -min -digits 4
-report_check_types -max_slew -violators
-
-# legalize the new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changes $masters
 global_connect
 
 # every signal net routed again from the global routes
@@ -329,6 +351,8 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental
+annotate $spef
+report_check_types -max_slew -violators
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)

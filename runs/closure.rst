@@ -1,0 +1,254 @@
+Top flow on the node's new views
+================================
+
+The top needed four ECO rounds after routing. The nodes' timing views
+carried no transition limit, so the base flow never repaired the long nets
+into the nodes, and the views read paths at the node's edge better than
+flat timing did. The port registers' clock arrival spread to within
+0.07 ps of its limit. This record follows each of these to its cause, the
+changes to the node's views and to the top's flow that came of it, and the
+run of the new flow (``make top-closure-eco``, the variants ``closure`` and
+``closure_eco``) beside the old rounds. Every timing figure rests on the
+fakeram's abstract, typical-only model, so all of them are estimates.
+
+Node views at the node's edge
+-----------------------------
+
+The views are written by OpenSTA's ``write_timing_model`` from the routed
+node and its parasitics. Reading the model's source and a sweep of its
+inputs gave three causes of their disagreement with flat timing.
+
+The model's setup and hold checks are scalars, taken at the transition
+that the session sets on the input ports, which was zero. The node's first
+cell behind each input (a BUFx2) slows with its input edge, and at the top
+the pins see up to about 290 ps. On ``rst_n`` at SS the setup check moved
+by 61 ps over the sweep::
+
+    data transition (ps)         0       80      160      320
+    setup, fall (ps)        -61.16   -35.20   -19.46    +0.94   (clock 0 ps)
+
+Clock-to-output arcs follow the load alone, and the clock pin's transition
+moves them by about 11 ps at 40 ps.
+
+The model sets the constraints' derates aside while it times, so its
+checks and arcs leave out the node's own OCV (5% early and late, 10% on the
+memories). At the measured point below this was 17.5 ps on the setup of
+``rst_n`` and 17.0 ps on the clock-to-output of ``reg_rdata[21]`` at SS.
+
+The model keeps only the latest clock-to-output of each output. Hold at the
+top then starts from the slowest register behind a pin, which made it
+optimistic by the spread of the node's clock tree and data paths: the
+earliest clock-to-output of ``reg_rdata[21]`` is 306.6 ps at SS and
+180.2 ps at FF, against 357.6 ps and 208.7 ps for the latest.
+
+``make node-views`` (``flow/node/views.tcl``, ``flow/node/views.sh``,
+``flow/node/merge_views.py``) writes new views into ``build/node/views``:
+
+* each corner is modelled at 20 points, clock transitions of 0, 30, 60 and
+  120 ps against data transitions of 0, 40, 80, 160 and 320 ps, and the
+  checks become tables of the data and clock pins' transitions, the
+  clock-to-output and insertion delays tables of the clock's;
+* at one point (clock 30 ps, data 80 ps) every check and clock-to-output
+  is timed again by path searches from a clock at zero delay on each port,
+  with the constraints' derates and without. The plain searches equal the
+  model at that point to 0.00 ps at every corner, which checks the method.
+  Each table then moves by the derates' share, the clock-to-output to its
+  latest in the slow and typical views and to its earliest in the fast
+  view, divided by the 0.95 or 1.05 that the top's constraints apply to
+  every cell's arcs, the node's among them;
+* every input pin takes the max_transition of the cells that it drives
+  (320 ps) and every output the max_capacitance of its driver (92.16 fF).
+
+``scripts/view_agreement.sh`` times every class of node pin both ways on
+one top: with the views, and flat with the nodes' netlists and parasitics,
+and reports each class's worst slack. On the fourth ECO round's top, with
+the old views and then the new ones (flat is the same in both, slack in
+ps, the views' excess over flat in parentheses):
+
+.. list-table:: Node-edge paths, views against flat, fourth ECO round's top
+   :header-rows: 1
+
+   * - pin class
+     - check
+     - flat
+     - old views
+     - new views
+   * - ``reg_req``, input
+     - func SS setup
+     - 20.3
+     - 72.6 (+52.3)
+     - 22.4 (+2.1)
+   * - ``cin_data``, input
+     - func SS setup
+     - 138.1
+     - 188.3 (+50.2)
+     - 139.5 (+1.4)
+   * - ``ld_valid``, input
+     - func SS setup
+     - 46.9
+     - 94.8 (+47.9)
+     - 48.9 (+2.0)
+   * - ``scan_in``, input
+     - func SS setup
+     - 30.9
+     - 70.6 (+39.7)
+     - 33.5 (+2.6)
+   * - ``rst_n``, input
+     - func SS setup
+     - 78.4
+     - 99.8 (+21.4)
+     - 79.0 (+0.6)
+   * - ``reg_ack``, output
+     - func SS setup
+     - 427.0
+     - 439.5 (+12.5)
+     - 427.2 (+0.2)
+   * - ``cin_ready``, output
+     - func SS setup
+     - 147.1
+     - 172.9 (+25.8)
+     - 162.5 (+15.4)
+   * - ``cin_valid``, input
+     - func FF hold
+     - 148.6
+     - 161.5 (+12.9)
+     - 148.2 (-0.4)
+   * - ``cin_data``, input
+     - func FF hold
+     - 28.2
+     - 37.4 (+9.2)
+     - 27.2 (-1.0)
+   * - ``reg_rdata``, output
+     - func FF hold
+     - 9.6
+     - 15.8 (+6.2)
+     - 10.1 (+0.5)
+   * - ``cout_data``, output
+     - func FF hold
+     - 6.5
+     - 11.9 (+5.4)
+     - 7.2 (+0.7)
+   * - ``reg_rdata``, output
+     - func SS hold
+     - 16.8
+     - 28.8 (+12.0)
+     - 34.4 (+17.6)
+   * - ``cin_ready``, output
+     - func FF setup
+     - 462.1
+     - 494.3 (+32.2)
+     - 503.6 (+41.5)
+   * - ``reg_req``, input
+     - shift SS setup
+     - 9,116.1
+     - 9,168.4 (+52.3)
+     - 9,118.2 (+2.1)
+   * - ``scan_in``, input
+     - shift SS hold
+     - 249.3
+     - 152.7 (-96.6)
+     - 159.0 (-90.3)
+
+Every input class now agrees with flat within 2.6 ps at SS and FF, in both
+modes, and so do setup from the outputs at SS and hold from them at FF.
+The old figures come from the run of that script at the time of the old
+views, the new ones from ``scripts/view_agreement.sh --views
+build/node/views``; both time the flow's ``6_final.spef`` of each level.
+Flat timing found the same causes when it put the flat nodes under the
+model's conditions one at a time (zero input transition, no derate, an
+ideal clock edge): together they left 3 to 4 ps on the input classes.
+The rows that still differ are those of the limits below. Shift mode is
+timed with the functional views, whose scan paths read up to 97 ps
+pessimistic for hold and are met with that margin.
+
+Three limits remain, and flat timing (``make check-flat-timing``) covers
+each of them:
+
+* a view holds one clock-to-output per arc, so hold at SS from a node's
+  output is read with the latest (up to 19.2 ps optimistic, on
+  ``rpwr_sum``) and setup at FF with the earliest (up to 41.5 ps, on
+  ``cin_ready``, whose flat slack is 462 ps);
+* ``cin_ready`` runs 24 ps of wire inside the node to its pin, which the
+  model's output table does not follow under the top's load (15.4 ps at
+  SS setup, flat slack 147 ps);
+* the derates' share is measured at one point and moves the whole table,
+  which leaves a few ps across the sweep, since the share follows the
+  node's first stage;
+* the memories' arcs come from the fakeram's typical-only model.
+
+Port registers
+--------------
+
+The sign-off measures the largest distance of a port register's clock
+arrival from the mean arrival of every register on clk, against 5% of the
+period. On the fourth ECO round it read 45.14 ps at SS, at
+``u_exit/u_output/out_data[198]``. Two defects of the tree near the north
+edge set it. The 128 load data registers hung on a leaf stage of 115 um,
+from a branch buffer that legalization had moved off node 0 into the
+spine, which put them 29 to 37 ps after the mean. Three estimate output
+registers that placement had pulled 100 um south shared a leaf with near
+ones, and the far-sink buffers of ``flow/top/clock_leaves.tcl`` then put
+that leaf 41 to 45 ps after the mean.
+
+In the closure flow each stream interface's registers that meet its ports
+through buffers, inverters and at most one logic cell (131 of the load
+input, 212 of the estimate output) are found by a walk from the ports
+(``flow/top/port_registers.tcl``). After global placement those outside a
+box beside the interface's pins move into it (``flow/top/closure_place.tcl``:
+3 and 6 registers). Before the tree the ungated ones (134) get a clock net
+of their own from a BUFx16f at their centre (``flow/top/closure_pre_cts.tcl``),
+and the tree builder gives that net one compact subtree. The builder
+balances the net as a single sink of clk, which left its registers 38.8 ps
+before the mean, so ``flow/top/closure_post_cts.tcl`` puts delay buffers
+ahead of its root until their mean lies within half a buffer of 25 ps after
+the mean of every register. The 25 ps go to the load input's enable, which
+runs from ``s_axis_load_tvalid`` through the load unit's control logic to
+the 128 data registers: with the registers at the mean the tree stage's
+repair left it 59 ps short. With three delay buffers (26.5 ps after the
+mean) the tree stage's worst setup was -38.4 ps at ``scan_out[0]``
+(-28.9 ps there in the old flow's base), and after global route -31.0 ps
+at a load data register.
+
+Paths that set hold
+-------------------
+
+Hold at FF passed by 5.6 ps in the top's sign-off, by 2.6 ps in flat
+timing and by 3.5 ps in the node's sign-off, on the fourth ECO round and
+the node of commit cdcfd14. The paths were read from the sign-off's FF hold
+reports and from a flat run of ``scripts/flat_timing.sh``:
+
+.. list-table:: Paths that set hold at FF (fourth ECO round)
+   :header-rows: 1
+
+   * - run
+     - slack
+     - path
+     - clocks
+     - memory model
+   * - top sign-off
+     - +5.6 ps
+     - ``u_stage6/skid_data[12]`` to ``u_stage6/out_data[12]``, both top
+       flops, 100.2 ps of data path with four hold buffers
+     - launch 383.4 ps behind the skid clock gate, capture 477.1 ps through
+       six delay buffers and a far-sink buffer, 13.7 ps of reconvergence
+       credit
+     - not on the path
+   * - flat timing
+     - +2.6 ps
+     - ``u_node5/u_load/ch_data[71]`` to the data pin ``wd_in[7]`` of
+       ``u_node5/u_residual_mem/u_rs1``, 117.3 ps, no hold buffer; nodes 2,
+       4, 1 and 3 follow at +2.9 to +4.4 ps
+     - launch 363.5 ps, capture 451.9 ps, 31.7 ps of credit
+     - the path ends at a memory pin, whose 50 ps hold time is the
+       fakeram's one typical value at every corner
+   * - node sign-off
+     - +3.5 ps
+     - the same path in the node alone
+     - launch 121.7 ps through the ``u_beat_gate`` clock gate, capture
+       177.5 ps through a delay buffer and the memory's own leaf buffer
+     - as above
+
+Two of the three margins therefore rest on the fakeram's hold time, which
+is an estimate. A real memory's hold time at FF may be shorter or longer
+than 50 ps by more than the margin, so the node's hold into the memories'
+data pins must be timed again with the real macro's views.

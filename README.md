@@ -9,86 +9,109 @@ streams, the register bridge and the residual power sums. The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![routed node](runs/node_final.png)
+![routed top: nodes, spine cells and ports at the north edge](runs/top_final.png)
 
-The design is **not signed off**. The RTL is frozen (see the specification's
-RTL freeze section, which lists the changes made since, each with its
-reason). The node is signed off: `signoff run signoff/deq_node.toml`
-ended with SIGNOFF PASS (28 checks) on the node after its ECO stage, at
-commit fb4495d, again at commit cdcfd14 on the rebuilt node, in the `make
-signoff` run of commit 0bcd3dd, and in the `make signoff` run from a clean
-checkout of commit fa32866, with equal figures each time. That last run
-rebuilt both levels from an empty `build/` to GDS through every ECO round
-and ran both sign-offs and the own checks in one piece (5 h 13 min, exit
-status 0); every database it made equals the earlier build's.
-The top was rebuilt on a denser M7 grid over the nodes and taken through
-four ECO rounds, the last a change of flavor of two cells. Its full
-sign-off on that round (`signoff run signoff/deq_top.toml -j 14 --record`,
-variant `eco4`) ended with SIGNOFF OPEN: 28 checks passed, five do not
-apply, and mutants alone are open, on the pending list. The `make signoff` run of commit 0bcd3dd,
-on the third round, read FAIL on electrical only because
-`signoff/pending` still held the second round's two slew rows, which the
-command asks to remove once nothing fails under them; they are removed.
-One item of the command stays open at the top: mutants (25 of 30 against
-26), listed below and in `signoff/pending`. The project's own checks pass
-on the final databases, flat timing across the hierarchy among them.
+The top above is the fourth ECO round (`eco4`): the eight nodes in two
+columns (blue), the spine's flops (green), buffers (orange) and logic
+(grey), and the ports along the north edge (red).
+
+## Status
+
+The design is **not signed off**. The node is: `signoff run
+signoff/deq_node.toml` ended with SIGNOFF PASS (28 checks) in the `make
+signoff` run from a clean checkout of commit fa32866 (recorded at commit
+835606d), as in every run before it. The top reads SIGNOFF OPEN in that
+run: 28 checks pass, five do not apply, and mutants alone are open (25 of
+30 against 26, `signoff/pending`). Every own check passes on those
+databases, the bump-to-instance drop among them. The RTL is frozen.
+
+Open items:
+
+* **Top mutants, 25 of 30 against 26.** Three attempts are recorded in
+  [runs/function.rst](runs/function.rst). Three survivors need a queue of
+  two units in front of node 3 or node 4, which no sequence at the ports
+  builds. The other two change no value at the ports, and the check's
+  analysis clears neither: its models have one clock, so a clock gate on
+  the wrong edge reads as a difference, and the extra residual read runs
+  out of the check's fixed 28 s limit, which `patience` does not raise.
+* **Port register skew** passes on `eco4` with 0.07 ps to spare.
+* **The top's new flow** (`make top-closure-eco`, below) is built to its
+  ECO round but not signed off; the `eco4` rounds stay the signed-off top
+  until it signs off at least as well.
+* Every timing and power figure rests on the fakeram's abstract,
+  typical-only model, so all of them are estimates. Hold at FF in flat
+  timing and in the node rests on the fakeram's 50 ps hold time at the
+  memories' data pins ([runs/closure.rst](runs/closure.rst)).
 
 ## Targets and results
 
-Node figures come from its sign-off (`signoff run signoff/deq_node.toml
---record`) on the node's ECO variant, at commit fb4495d, at commit cdcfd14
-on the rebuilt node and in the `make signoff` run of commit 0bcd3dd, with
-equal figures. Top figures come from the sign-off of the top's fourth ECO
-round (`signoff run signoff/deq_top.toml -j 14 --record`, variant `eco4`),
-on the rebuild of commit 32ad2ca with the ECO scripts and configuration
-committed with these figures, and the `make signoff` run from a clean
-checkout of commit fa32866 read the same figures at both levels. Records are in [runs/layout.rst](runs/layout.rst). Every
-timing and power figure rests on the fakeram's abstract, typical-only
-model, so all of them are estimates.
+Unless the row says otherwise, node figures come from `signoff run
+signoff/deq_node.toml --record` and top figures from `signoff run
+signoff/deq_top.toml --record` on `eco4`, both in the `make signoff` run
+from a clean checkout of commit fa32866, recorded at commit 835606d
+([runs/layout.rst](runs/layout.rst)).
 
-| target | limit | measured | state |
-|---|---|---|---|
-| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps | 904.2 ps | node +11.2 ps; top +24.9 ps | met |
-| shift mode, 100 MHz | 10 ns | node and top met | met |
-| hold, 8 ps, every corner | 0 ps slack | node +3.5 ps; top +5.6 ps at FF | met |
-| clock-pin slew at TT | 60 ps | node met; top 55.5 ps | met |
-| port register skew | 5% of the period (45.2 ps) | node met; top 45.14 ps at SS | met, 0.07 ps to spare at the top |
-| slew at every pin | Liberty's; at the top also the nodes' pins | node met; top met at every corner and mode (the flow's extraction of the routed round: worst 288.8 ps at SS against 320) | met |
-| chain rate | at least 8.064 M subcarriers/s | 128 cycles a subcarrier, 8.64 M/s (bench run `workload`) | met on RTL |
-| row loop | at most 16 cycles | 16 (assertion in `deq_estimate`, every run) | met on RTL |
-| chain hop | at most 5 cycles | 2 register stages (assertion in `deq_spine_stage`) | met on RTL |
-| node cells | 24,000 planned, 48,000 limit | 45,102 synthesized, 51,810 routed | within the limit, twice the plan |
-| top's own cells | 12,000 planned, 24,000 limit in the plan, 36,000 in sign-off | 23,591 synthesized, 35,192 placed after three ECO rounds | within the limits |
-| node utilization | 53% | 53.2% at placement, 55.8% routed | met |
-| node aspect | 1.6 to 1.8 | 1.70 (106.704 x 181.44 um) | met |
-| static IR drop, 1x peak | 1.2% at each level | node 0.381%; top 1.076% (VSS; VDD 0.772%) | met |
-| power | none | node 40.8 mW (25.4 mW of it macros); top 331.7 mW | recorded |
-| DRC, LVS, routing | clean | node 0 markers; top 0 markers in the 437 of 2,184 windows that the tool drew, LVS and routing met at both levels | met |
-| crossings | listed | node 2 of 2, top 7 of 7 | met |
-| scan | full scan, chains by location | node 8 chains of 436 and 437 flops, top 9 chains, every chain shifted through in simulation | met |
-| memory BIST on the final netlist | passes | bench run `bist` passes on both levels' synthesized and final netlists (gatesim 22 of 22 at each level) | met |
-| coverage | 90% lines and branches | top 98.9% and 98.5%, node 98.1% and 97.2% | met |
-| mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | open at the top |
-| flat timing across the hierarchy | met | func SS setup +20.3 ps, shift +89.2 ps; hold func FF +2.6 ps, shift FF +5.8 ps | met |
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| core clock, SS 0.63 V 100 C, 5% OCV, 27 ps | 904.2 ps | node +11.2 ps; top +24.9 ps | sign-off, fa32866 | met |
+| shift mode, 100 MHz | 10 ns | node and top met | sign-off, fa32866 | met |
+| hold, 8 ps, every corner | 0 ps slack | node +3.5 ps; top +5.6 ps at FF | sign-off, fa32866 | met |
+| clock-pin slew at TT | 60 ps | node met; top 55.5 ps | sign-off, fa32866 | met |
+| port register skew | 5% of the period (45.2 ps) | node met; top 45.14 ps at SS | sign-off, fa32866 | met, 0.07 ps to spare |
+| slew at every pin | Liberty's; at the top also the nodes' pins | met at every corner and mode | sign-off, fa32866 | met |
+| chain rate | at least 8.064 M subcarriers/s | 128 cycles a subcarrier, 8.64 M/s | bench run `workload`, CI of 835606d | met on RTL |
+| row loop | at most 16 cycles | 16 (assertion in `deq_estimate`) | every bench run | met on RTL |
+| chain hop | at most 5 cycles | 2 register stages (assertion in `deq_spine_stage`) | every bench run | met on RTL |
+| node cells | 24,000 planned, 48,000 limit | 45,102 synthesized, 51,810 routed | sign-off, fa32866 | within the limit, twice the plan |
+| top's own cells | 12,000 planned, 36,000 in sign-off | 23,591 synthesized, 35,192 placed | sign-off, fa32866 | within the limits |
+| node utilization, outline | 53%; 18,400 to 19,400 um2 | 53.2% placed, 55.8% routed; 19,360 um2 | `--only lock,placement,goals`, e369f5b | met |
+| node aspect | 1.6 to 1.8 | 1.70 (106.704 x 181.44 um) | sign-off, fa32866 | met |
+| static IR drop, 1x peak, each level | 1.2% | node 0.381%; top 1.076% (VSS; VDD 0.772%) | sign-off, fa32866 | met |
+| static IR drop, 1.25x peak, bump to instance | 3%, of it 1.5% in the node | VDD 1.441%, VSS 1.769%; node 0.476% | `make check-ir-sum`, e010277 ([runs/ir.rst](runs/ir.rst)) | met |
+| power | none | node 40.8 mW (25.4 mW of it macros); top 331.7 mW | sign-off, fa32866 | recorded |
+| DRC, LVS, routing | clean | node 0 markers; top 0 markers in the 437 of 2,184 windows that the tool drew; LVS and routing met | sign-off, fa32866 | met |
+| crossings | listed | node 2 of 2, top 7 of 7 | sign-off, fa32866 | met |
+| scan | full scan | node 8 chains, top 9 chains, every chain shifted through | `make check-scan-shift`, fa32866 | met |
+| memory BIST on the final netlist | passes | bench run `bist` on both levels' netlists | gatesim, fa32866 | met |
+| coverage | 90% lines and branches | top 98.9% and 98.5%, node 98.1% and 97.2% | sign-off, bc0cf78 | met |
+| mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | sign-off, bc0cf78 | open at the top |
+| flat timing across the hierarchy | met | func SS setup +20.3 ps, shift +89.2 ps; hold func FF +2.6 ps, shift FF +5.8 ps | `make check-flat-timing`, fa32866 | met |
+| node views against flat timing | none | input classes within 2.6 ps at SS and FF (52.3 ps with the old views) | `scripts/view_agreement.sh` on `eco4`, 13c92b2 ([runs/closure.rst](runs/closure.rst)) | recorded |
 
-The nodes' timing views carry no transition limit on their pins, and a
-probe of the rebuilt top found its nets into the nodes at up to 0.677 ns
-at SS. `constraints/deq_top_nodes.sdc` limits every pin of the top to the
-kit's 320 ps. The second ECO round left nine pins over, up to 0.349 ns;
-the third (`make top-eco3`) buffered halfway every net over 60% of the
-limit whose pins lie more than 100 um apart, since a reroute moved such
-nets' transitions by up to 40%, and sign-off then read no pin over the
-limit. Flat timing across the hierarchy then missed one func-mode path by
-3.7 ps at SS, from the register bridge into a clock gate's enable in node
-3, which the nodes' views read at least 28.6 ps better; the fourth round
-(`make top-eco4`) gave the two top cells on that line their SLVT twins,
-with no new routing, and flat timing then passed at +20.3 ps.
-The top's mutant score cannot reach the bar with the bench at the ports: the three
-survivors that change the datapath need a queue of two units in front of
-node 3 or node 4, and a stall of the estimate output fills the ring's 16
-units back from the exit only as far as node 4.
+## Node views and the top's new flow
 
-![routed top](runs/top_final.png)
+The nodes' old views (`make node-abstract`) read the node's edge up to
+52 ps better than flat timing: OpenSTA's timing model holds its checks at
+the zero input transition that it was written at, leaves the node's own
+derates out, and keeps only the latest clock-to-output. `make node-views`
+writes views whose checks follow the data and clock pins' transitions,
+carry the derates and, in the fast view, the earliest clock-to-output,
+with every pin's limit from its first cell
+([runs/closure.rst](runs/closure.rst)). The top's new flow, `make
+top-closure-eco` (`flow/top/closure.mk`), times the nodes with them from
+placement on, places each stream interface's port registers beside its
+pins on a clock net of their own, and ends with one scripted ECO round
+(`flow/top/closure_eco.tcl`) in place of four. Its base flow met every
+pin's transition limit with no round (303.5 ps worst against 320). The
+sign-off takes it with `-D flow=closure -D final=closure_eco -D
+views=views`.
+
+## Hand-off
+
+`make handoff` builds into `build/handoff/`, from the signed-off databases
+and the sign-off's parasitics, the GDS of both levels (the top's with the
+nodes merged), LEF (the node's abstract with its M6 supply pins, and the
+top's), Liberty at the slow, fast and typical corners of both levels, the
+final netlists, SPEF at each extraction corner, the SDC of each mode
+(`func`, `shift`), and a manifest of every file's size and SHA-256. It
+checks what it built (`make check-handoff`; `make check-handoff-selftest`
+plants seven faults, each of which must be found). The node's pin order
+for R0 and MY is published in [doc/node_pins.csv](doc/node_pins.csv),
+which `make check-pin-order` holds to the routed node and to every node
+in the top. The IR maps at 1.25x peak power are in [runs/ir/](runs/ir/),
+made by `make ir-maps`. Chip integration is described in
+[doc/integration.rst](doc/integration.rst). `make signoff` ends with the
+hand-off. Release 1.0 has not been made.
 
 ## Tools
 
@@ -114,7 +137,10 @@ node. It passed from a clean checkout of commit 835606d (9 steps passed,
 `make top-eco4`), regenerates the two supply tables in `signoff/` and
 fails if they differ from the committed ones, and then runs
 `scripts/signoff_all.sh`: the sign-off command on the node and then the
-top, and the project's own checks on the final databases. Each layout
+top, the bump-to-instance drop and the IR maps from their voltage tables,
+the project's own checks on the final databases, and last `make handoff`.
+The drop check, the maps and the hand-off joined it after the run from a
+clean checkout below, and have not yet run inside a whole `make signoff`. Each layout
 stage runs at the thread count of the recorded runs (node 8, top and its
 first ECO 10, the later rounds 14), because the flow repeats exactly only
 at the same count; `NUM_CORES` on make's command line overrides them all.
