@@ -209,6 +209,102 @@ mean) the tree stage's worst setup was -38.4 ps at ``scan_out[0]``
 (-28.9 ps there in the old flow's base), and after global route -31.0 ps
 at a load data register.
 
+The closure flow's run
+----------------------
+
+``make top-closure-eco`` ran from synthesis on the new views, on 10
+threads, in the commits from 70b942c to bb06adc. The synthesized netlist
+equals the old flow's line for line, source attributes aside. The first
+placement (all 172 load registers moved into the box, the load unit's
+control registers among them) left the tree stage 61.4 ps short on the
+load unit's own paths and was run again with the walk of one logic cell;
+the tree stage then ran three times for the delay of the port subtree
+above. Repair at placement buffered 143 nets, the nets into the nodes
+among them, and global route had no overflow (14.6% usage). The routed
+base flow met every pin's transition limit (worst 303.5 ps at SS against
+320 ps on its own extraction), which the old flow reached only after its
+third round.
+
+The ECO round ran three times. The first stopped on a missing procedure.
+The second repaired timing on the extracted parasitics, where its new nets
+carry no wire (EST-0027): it read +1.2 ps of setup, and hold buffers on
+the load input's paths made it -100.0 ps once routed
+(``s_axis_load_tuser[1]`` to ``u_load/bank_state[0][0]``). A third, on
+global-route estimates, stopped in repair with RSZ-0074, because the
+incremental router holds routes of the changed nets alone. The committed
+round legalizes its changes first and takes placement estimates for the
+changed nets with the extracted parasitics for the rest. It buffered 532
+long nets halfway, gave 27 drivers a larger size and one clock driver its
+SLVT twin, added 7 buffers in repair and 36 hold buffers, changed 2,183
+nets and routed every net again with 0 markers after seven passes, about
+45 minutes with CI running beside it. Its own extraction then read setup
+-1.5 ps, hold +1.3 ps and 298.3 ps worst transition.
+
+``signoff run signoff/deq_top.toml --only slack,clocks,electrical -D
+flow=closure -D final=closure_eco -D views=views -j 8 --out
+build/scratch/top_closure`` and ``scripts/flat_timing.sh --modes func`` on
+the same databases gave::
+
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/SS: -0.01385 ns, s_axis_load_tvalid to u_load/g_row[0].feed_data[49]$_DFFE_PP_/D; 65 of 17780 endpoints miss
+    FAIL  clocks       13 of 16 items passed
+            fail port_skew/func/SS/clk: 0.089797 ns (at most 0.04521), u_exit/u_output/skid_valid$_SDFF_PN0_/CLK at 0.7493, mean 0.6595; 2 of 394 port registers over
+    PASS  electrical   13 of 13 items passed
+    flat: func SS setup -13.8 ps (64 endpoints), func FF hold +1.0 ps
+
+.. list-table:: The old flow's fourth round against the closure flow
+   :header-rows: 1
+
+   * - figure
+     - ``eco4`` (four rounds)
+     - ``closure_eco`` (one round)
+   * - rounds after routing and their cells
+     - 76 slew and 432 hold buffers; 780 and 336, 11 SLVT; 485 halfway,
+       7 and 314, 44 sized; 2 SLVT
+     - 532 halfway, 7 slew and 36 hold buffers, 27 sized, 1 SLVT
+   * - run time, synthesis to the final database, then the rounds
+     - 66 min, then 38, 39, 40 and 7 min
+     - about 72 min from the stages' own times (the run restarted at the
+       tree), then about 45 min
+   * - setup, worst (SS)
+     - +24.9 ps
+     - -13.85 ps, 65 endpoints, ``s_axis_load_tvalid`` to the load data
+       registers
+   * - hold, worst
+     - +5.6 ps (FF)
+     - +1.3 ps (FF)
+   * - pin transitions
+     - met after the third round
+     - met by the base flow
+   * - port register skew (limit 45.21 ps)
+     - 45.14 ps
+     - 89.8 ps at ``u_exit/u_output/skid_valid``, 2 of 394 over; the load
+       registers within the limit
+   * - clock-pin slew at TT
+     - 55.5 ps
+     - 56.2 ps
+   * - flat timing, func SS setup and FF hold
+     - +20.3 ps, +2.6 ps
+     - -13.8 ps, +1.0 ps
+
+The views and flat timing now agree on the worst path of the top to
+0.05 ps. Two misses are left, and the old rounds stay the signed-off top
+until the closure flow signs off at least as well.
+
+* The estimate output's three ungated registers share the load
+  registers' clock net, which reaches them 100 um east of the load box at
+  the end of a long branch, and the delay of the whole subtree to 25 ps
+  after the mean put them 90 ps after it. Each interface needs a net of its
+  own, or the estimate output's registers none.
+* The enable from ``s_axis_load_tvalid`` to the 128 load data registers is
+  13.9 ps short with the registers 26.5 ps after the mean. Its logic
+  starts at the load unit's control registers, which placement keeps in
+  the spine 150 um south of the box. More delay of the subtree would cost
+  skew margin, so the enable's logic must be placed beside the box.
+
+The rest of the sign-off did not run on ``closure_eco``, nor the scan,
+hop, floorplan and SLVT checks, nor the view agreement on its own top.
+
 Paths that set hold
 -------------------
 

@@ -9,7 +9,7 @@ trial floorplans (node 90.072 x 153.36 um, top 225 x 650 um) and were not
 checked for DRC. The routed runs are at the frozen outlines (node
 106.704 x 181.44 um, top 275 x 775 um), with propagated clocks, and their
 figures come from sign-off on extracted parasitics where it ran, with the
-worst hold of all corners. Records: :doc:`placement`, :doc:`layout` and,
+worst hold of all corners. Records: :doc:`placement`, :doc:`layout`, :doc:`closure`, :doc:`ir` and,
 for the bench, coverage and mutants, :doc:`function`.
 
 .. list-table::
@@ -204,3 +204,13 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 5,101
+   * - top, closure flow on the new node views, one ECO round (``closure_eco``)
+     - top
+     - GDS, sign-off of slack, clocks and electrical only: setup and port skew fail (:doc:`closure`)
+     - -13.85
+     - -368.4
+     - +1.3
+     - 0
+     - 0 router markers, DRC not run
+     - not read
+

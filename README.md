@@ -35,9 +35,11 @@ Open items:
   the wrong edge reads as a difference, and the extra residual read runs
   out of the check's fixed 28 s limit, which `patience` does not raise.
 * **Port register skew** passes on `eco4` with 0.07 ps to spare.
-* **The top's new flow** (`make top-closure-eco`, below) is built to its
-  ECO round but not signed off; the `eco4` rounds stay the signed-off top
-  until it signs off at least as well.
+* **The top's new flow** (`make top-closure-eco`, below) is routed through
+  its one ECO round but misses setup by 13.85 ps (the load input's enable)
+  and port register skew (89.8 ps at two estimate output registers); the
+  `eco4` rounds stay the signed-off top until it signs off at least as
+  well.
 * Every timing and power figure rests on the fakeram's abstract,
   typical-only model, so all of them are estimates. Hold at FF in flat
   timing and in the node rests on the fakeram's 50 ps hold time at the
@@ -94,7 +96,12 @@ pins on a clock net of their own, and ends with one scripted ECO round
 (`flow/top/closure_eco.tcl`) in place of four. Its base flow met every
 pin's transition limit with no round (303.5 ps worst against 320). The
 sign-off takes it with `-D flow=closure -D final=closure_eco -D
-views=views`.
+views=views`. Its slack, clocks and electrical checks
+(`build/scratch/top_closure`, flow of commit bb06adc) passed electrical and
+hold (+1.3 ps) and read setup -13.85 ps, where flat timing reads
+-13.8 ps on the same path, and port skew 89.8 ps; the causes and the
+next fixes are in [runs/closure.rst](runs/closure.rst), section "The
+closure flow's run". The rest of its sign-off has not run.
 
 ## Hand-off
 
@@ -129,8 +136,8 @@ It checks the locked limits, the design rules, every testbench run,
 coverage and mutants at both levels, the model's self-test, the node flow
 through global placement with its constraint and supply checks, the early
 sign-off of both levels, and the floorplan and scan check of the placed
-node. It passed from a clean checkout of commit 835606d (9 steps passed,
-0 failed).
+node. It passed from a clean checkout of commit bb06adc (9 steps passed,
+0 failed, 19 minutes with a top routing run beside it).
 
 `make signoff` rebuilds both levels to GDS, with the ECO stages
 (`make node-eco`, `make top-eco`, `make top-eco2`, `make top-eco3`,
