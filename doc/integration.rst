@@ -462,8 +462,15 @@ path only.
      - 0.381% (node sign-off)
 
 The bump-to-instance check (``make check-ir-sum``, ``scripts/ir_sum.py``)
-adds the two levels' drops from the bumps down to each instance, and the IR
-maps in ``runs/ir/`` (``make ir-maps``) show both levels.
+adds the two levels' drops from the bumps down to each instance and scales
+the sum to 1.25 x peak power. It reads 1.441% on VDD and 1.769% on VSS
+against the specification's 3%, of which 0.476% is inside the node against
+1.5%, as percentages of the 0.70 V at which the sign-off solves (tables of
+the ``make signoff`` run at commit 0bcd3dd, the top's on its third ECO
+round, which the run from a clean checkout of fa32866 repeated). The IR
+maps in ``runs/ir/`` (``make ir-maps``) show both levels at 1.25 x peak
+power. These figures are estimates, and they count the fakeram Liberty's
+own power on top of the specification's memory power.
 
 Power
 -----
