@@ -9,7 +9,7 @@ trial floorplans (node 90.072 x 153.36 um, top 225 x 650 um) and were not
 checked for DRC. The routed runs are at the frozen outlines (node
 106.704 x 181.44 um, top 275 x 775 um), with propagated clocks, and their
 figures come from sign-off on extracted parasitics where it ran, with the
-worst hold of all corners. Records: :doc:`placement`, :doc:`layout`, :doc:`closure`, :doc:`ir` and,
+worst hold of all corners. Records: :doc:`placement`, :doc:`layout`, :doc:`closure`, :doc:`ir`, :doc:`handoff` and,
 for the bench, coverage and mutants, :doc:`function`.
 
 .. list-table::
@@ -213,4 +213,21 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0 router markers, DRC not run
      - not read
-
+   * - hand-off views of the node's ``eco`` and the top's ``eco4`` (``make handoff``)
+     - both
+     - hand-off built and every check passed (:doc:`handoff`)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+   * - bump-to-instance drop at 1.25x peak power (``make check-ir-sum``)
+     - both
+     - PASS, VDD 1.441%, VSS 1.769% against 3% (:doc:`ir`)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read

@@ -61,9 +61,9 @@ from a clean checkout of commit fa32866, recorded at commit 835606d
 | clock-pin slew at TT | 60 ps | node met; top 55.5 ps | sign-off, fa32866 | met |
 | port register skew | 5% of the period (45.2 ps) | node met; top 45.14 ps at SS | sign-off, fa32866 | met, 0.07 ps to spare |
 | slew at every pin | Liberty's; at the top also the nodes' pins | met at every corner and mode | sign-off, fa32866 | met |
-| chain rate | at least 8.064 M subcarriers/s | 128 cycles a subcarrier, 8.64 M/s | bench run `workload`, CI of 835606d | met on RTL |
-| row loop | at most 16 cycles | 16 (assertion in `deq_estimate`) | every bench run | met on RTL |
-| chain hop | at most 5 cycles | 2 register stages (assertion in `deq_spine_stage`) | every bench run | met on RTL |
+| chain rate | at least 8.064 M subcarriers/s | 128 cycles a subcarrier, 8.64 M/s | bench run `workload`, CI of bb06adc | met on RTL |
+| row loop | at most 16 cycles | 16 (assertion in `deq_estimate`) | every bench run, CI of bb06adc | met on RTL |
+| chain hop | at most 5 cycles | 2 register stages (assertion in `deq_spine_stage`) | every bench run, CI of bb06adc | met on RTL |
 | node cells | 24,000 planned, 48,000 limit | 45,102 synthesized, 51,810 routed | sign-off, fa32866 | within the limit, twice the plan |
 | top's own cells | 12,000 planned, 36,000 in sign-off | 23,591 synthesized, 35,192 placed | sign-off, fa32866 | within the limits |
 | node utilization, outline | 53%; 18,400 to 19,400 um2 | 53.2% placed, 55.8% routed; 19,360 um2 | `--only lock,placement,goals`, e369f5b | met |
@@ -75,10 +75,12 @@ from a clean checkout of commit fa32866, recorded at commit 835606d
 | crossings | listed | node 2 of 2, top 7 of 7 | sign-off, fa32866 | met |
 | scan | full scan | node 8 chains, top 9 chains, every chain shifted through | `make check-scan-shift`, fa32866 | met |
 | memory BIST on the final netlist | passes | bench run `bist` on both levels' netlists | gatesim, fa32866 | met |
-| coverage | 90% lines and branches | top 98.9% and 98.5%, node 98.1% and 97.2% | sign-off, bc0cf78 | met |
-| mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | sign-off, bc0cf78 | open at the top |
+| coverage | 90% lines and branches | top 98.9% and 98.5%, node 98.1% and 97.2% | `signoff run --only coverage,gatesim`, bench of bc0cf78 | met |
+| mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | `signoff run --only bench,mutants`, bench of bc0cf78 ([runs/function.rst](runs/function.rst)) | open at the top (`signoff/pending`) |
 | flat timing across the hierarchy | met | func SS setup +20.3 ps, shift +89.2 ps; hold func FF +2.6 ps, shift FF +5.8 ps | `make check-flat-timing`, fa32866 | met |
 | node views against flat timing | none | input classes within 2.6 ps at SS and FF (52.3 ps with the old views) | `scripts/view_agreement.sh` on `eco4`, 13c92b2 ([runs/closure.rst](runs/closure.rst)) | recorded |
+| closure flow, setup and port skew | 0 ps slack; 45.21 ps | -13.85 ps; 89.8 ps | `signoff run --only slack,clocks,electrical` on `closure_eco`, bb06adc | open (`signoff/pending`), not the signed-off top |
+| hand-off views | built and checked | 23 files, every check passed | `make handoff` on `eco4`, 80a9fa1 ([runs/handoff.rst](runs/handoff.rst)) | met |
 
 ## Node views and the top's new flow
 
