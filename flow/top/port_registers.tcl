@@ -82,3 +82,118 @@ proc walk_to_registers {pattern direction} {
   }
   return $registers
 }
+
+# the logic on the paths between an interface's ports and its port
+# registers: cells in the forward cone of its inputs and the backward cone
+# of the registers' data inputs, and in the backward cone of its outputs
+# and the forward cone of the registers' outputs, through logic cells only
+proc is_stop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [$master isBlock]}]
+}
+
+proc forward_cone {nets} {
+  set seen {}
+  set cells {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_stop $inst] || [dict exists $cells [$inst getName]]} {
+          continue
+        }
+        dict set cells [$inst getName] $inst
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal]} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+proc backward_cone {nets} {
+  set seen {}
+  set cells {}
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[is_stop $inst] || [dict exists $cells [$inst getName]]} {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      foreach other [$inst getITerms] {
+        if {[$other isInputSignal]} {
+          lappend next [$other getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $cells
+}
+
+proc interface_logic {pattern registers} {
+  set block [ord::get_db_block]
+  set in_nets {}
+  set out_nets {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]]} {
+      continue
+    }
+    if {[string tolower [$bterm getIoType]] eq "input"} {
+      lappend in_nets [$bterm getNet]
+    } else {
+      lappend out_nets [$bterm getNet]
+    }
+  }
+  set data_nets {}
+  set q_nets {}
+  foreach inst $registers {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK SI SE}} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend data_nets [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        lappend q_nets [$iterm getNet]
+      }
+    }
+  }
+  set cells {}
+  set forward [forward_cone $in_nets]
+  dict for {name inst} [backward_cone $data_nets] {
+    if {[dict exists $forward $name]} {
+      dict set cells $name $inst
+    }
+  }
+  set backward [backward_cone $out_nets]
+  dict for {name inst} [forward_cone $q_nets] {
+    if {[dict exists $backward $name]} {
+      dict set cells $name $inst
+    }
+  }
+  return [dict values $cells]
+}

@@ -14,6 +14,13 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_leaves.tcl]
 estimate_parasitics -placement
 
+# the closure flow's port registers on far or late leaves move to nearer
+# ones (flow/top/port_clock.tcl, which closure_post_cts.tcl sources)
+if {[info commands port_clock_rehook] ne ""} {
+  port_clock_rehook
+  estimate_parasitics -placement
+}
+
 # clock arrival of every scan flop at the fast corner, where hold binds,
 # and at the slow corner, where the port registers' skew is judged
 sta::worst_slack_cmd max
