@@ -281,3 +281,20 @@ corner, and then with a missing SPEF, an
 unlinked cell, a tightened clock, a constraint naming a port that does not
 exist and a 20-second time limit, each of which must fail.
 
+
+Clock figures
+-------------
+
+``clock_figures.sh`` (``make clock-figures``) prints the clock arrivals of
+:doc:`integration`, sections Insertion delay and Placement: the rising
+edge's arrival from the clock port without derates, in mode ``func``, at
+SS and FF, at the eight nodes' ``clk`` pins, at the top's registers of
+``clk`` and of ``ctl_clk``, and each node's corner and orientation. It
+reads the top's final database and SPEF (``eco4`` by default, or the
+folder given as its first argument) with the nodes' views (the second
+argument). It is a generator of figures, not a pass or fail check, but it
+fails when a session errs, when a session does not reach its last line,
+when a group has no arrival, or when it finds other than eight nodes. On
+``eco4`` with the views ``build/node/abstract`` it gave the integration
+notes' figures again to 0.1 ps; on a missing database it failed at both
+corners.

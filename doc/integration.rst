@@ -223,8 +223,10 @@ Insertion delay
 The table gives the rising edge's arrival from the clock port, with
 propagated clocks and without the derates, at the SS and FF corners. The
 first three rows are read with OpenSTA from the routed top (``eco4``
-database and its flow extraction) with the nodes' slow and fast views. The
-fourth row is the minimum and maximum clock tree path of the nodes' views.
+database and its flow extraction) with the nodes' slow and fast views;
+``make clock-figures`` (``scripts/clock_figures.sh``) prints them, and the
+node rows of `Placement`_, and gave these figures again. The fourth row is
+the minimum and maximum clock tree path of the nodes' views.
 
 .. list-table::
    :header-rows: 1

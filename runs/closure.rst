@@ -302,8 +302,142 @@ until the closure flow signs off at least as well.
   the spine 150 um south of the box. More delay of the subtree would cost
   skew margin, so the enable's logic must be placed beside the box.
 
-The rest of the sign-off did not run on ``closure_eco``, nor the scan,
+The rest of the sign-off did not run on this ``closure_eco``, nor the scan,
 hop, floorplan and SLVT checks, nor the view agreement on its own top.
+The next section follows both misses to their causes.
+
+The closure flow at the causes of its misses
+--------------------------------------------
+
+Both misses of the run above were read on its routed database (variant
+``closure_eco``) from the positions of the failing paths' cells and from
+the port registers' clock paths in OpenSTA on the sign-off's SS
+parasitics.
+
+* **The load input's enable.** The path left ``s_axis_load_tvalid`` at the
+  north edge, ran 160 um south to a NOR2 (``u_load/_2063_``) that global
+  placement had put between the port and the control registers that feed
+  its other input, and came back north through six buffers to the enables
+  of the 128 data registers in the load box: 0.38 ns of a 0.49 ns budget
+  in wire and buffers.
+* **The estimate output's ready.** The walk of ``flow/top/port_registers.tcl``
+  counts a clock gate as a register, so the estimate output's clock gate
+  moved into its box while the logic between ``m_axis_est_tready`` and the
+  gate's enable stayed 65 um south: 14.5 fF on the enable, 125 ps of
+  slew and 82 ps of setup time at the gate, -12.7 ps at SS.
+* **Port register skew.** The two registers 89.8 ps after the mean
+  (``u_exit/u_output/skid_valid`` and its neighbour) are control registers
+  of the estimate output in the spine, not on the port registers' own net.
+  Their leaf buffer stood 45 um from them, between two groups of sinks
+  93 um apart (77.6 ps on that stage), and ``flow/top/clock_leaves.tcl``
+  then gave the far group a buffer of its own (46.5 ps more).
+
+The changes, in commit 3cbdcd4:
+
+* ``flow/top/closure_place.tcl`` moves into each interface's box, with its
+  port registers, the logic on the paths between the interface's ports and
+  those registers: the cells in the forward cone of its inputs and in the
+  backward cone of the registers' data pins, and in the backward cone of
+  its outputs and the forward cone of the registers' outputs, through logic
+  cells only (``interface_logic`` in ``flow/top/port_registers.tcl``: 447
+  cells of the load input and 449 of the estimate output; 144 and 189 cells
+  and registers moved). The registers' other inputs come from registers
+  and carry the distance within a whole period.
+* ``flow/top/port_clock.tcl`` replaces the single delay loop of
+  ``flow/top/closure_post_cts.tcl``. Every branch that serves port
+  registers alone, the port registers' own net and each clock gate whose
+  registers are at least three quarters port registers (the estimate
+  output's gate, 209 registers), gets delay buffers ahead of it until its
+  port registers' mean arrival at SS is within half a buffer of 15 ps
+  after the mean of every register. After the far-sink buffers, each port
+  register still more than 20 ps from that target moves to the leaf net of
+  its own branch nearest the target within 30 um, measured again after each
+  move, and an early one with no such leaf gets up to two delay buffers of
+  its own (``flow/top/post_cts.tcl`` calls it when the closure flow has
+  defined it; the old flow is unchanged).
+
+The tree stage's own log (placement estimates at SS) gave:
+
+.. list-table:: Port registers of clk at the tree stage, from the mean arrival of every register
+   :header-rows: 1
+
+   * - step
+     - earliest
+     - latest
+   * - after the tree builder
+     - -39.4 ps (``u_exit/u_output/out_data[82]``)
+     - +38.2 ps (``u_stage7/skid_data[56]``)
+   * - branches delayed (two buffers each on the port net and the estimate
+       output's gate)
+     - -32.3 ps
+     - +36.1 ps
+   * - after the far-sink buffers and the moves (34 registers to another
+       leaf, 2 with delay buffers)
+     - -3.8 ps
+     - +36.1 ps (``u_load/beat_count[9]``)
+
+A first try of the moves ranked each leaf by its arrival before the move
+and put 20 registers on one small leaf, which then arrived +48.1 ps after
+the mean; the committed script measures again after each move. The tree
+stage's repair left setup at +2.5 ps with 2,674 hold buffers, and global
+route had no overflow (14.5% usage) with setup +6.2 ps and hold +10.0 ps.
+These figures come from the flow's logs of the run below, and equal those
+of the trial runs on the working build that led to the commit.
+
+The run from a clean checkout of 3cbdcd4
+----------------------------------------
+
+``make signoff`` ran from a clone of commit 3cbdcd4 with its own empty
+``build/`` link. Its node stages had been built in the same clone at
+commit c06ba0d, whose node inputs equal those of 3cbdcd4 (no node file
+changed between them), and ``flow/stage.sh`` found every node stage up to
+date by its inputs' hashes. The top ran from synthesis on 10 threads,
+with the node's and the top's release runs and CI beside it for part of
+the time: synthesis to the base's final database about 85 min (detailed
+route 36 min, 32.4 GB), the ECO round with its report and GDS about
+44 min (2,435 nets changed, every net routed again), from the logs'
+times. The base
+flow again met every pin's transition limit (319.3 ps worst on the
+round's extraction); after the round the round's own extraction read
+setup +0.84 ps, hold +4.0 ps (with the nodes' 4% extra early derate) and
+280.8 ps worst transition.
+
+``signoff run signoff/deq_top.toml --release -j 6 --out
+build/release_run/deq_top`` on that ``closure_eco`` database gave slack,
+electrical, LVS, bench, coverage, gatesim and IR passing, and:
+
+* setup at SS **+0.8 ps** (``u_reset/row_line[3][3]`` to the enable of
+  ``u_stage5``'s output clock gate); hold +4.0 ps at FF
+  (``u_bridge/g_row[2].feed_addr[7]`` to ``g_row[3].feed_addr[7]``), +17.7
+  ps at SS. Both pass, setup with almost no margin.
+* port register skew **fails**: 74.3 ps at SS against 45.21 ps (56.3 at
+  TT, 46.9 at FF), at ``u_load/tlast_error``, with ``u_load/beat_count[6]``
+  and ``[9]``: 3 of 393 port registers over.
+
+The three registers are those that ``port_clock_rehook`` moved last
+(``4_1_cts.log``): each sat 26 to 27 ps before the 15 ps target, that is
+11 to 12 ps before the mean and well inside the limit, and the script moved
+each to ``clkleaf_net_413676`` because its estimate there was 19 to 21 ps
+after the target, nearer by the script's measure of distance from the
+target. That leaf is a far-sink buffer of ``flow/top/clock_leaves.tcl``
+(59.8 ps routed) behind ``clkbuf_leaf_15_clk_regs``, a leaf buffer driving
+44.3 fF (74.6 ps routed), and the routed arrival came out 38 ps later
+than the placement estimate: 74.3 ps after the mean in the sign-off,
+against +36.1 ps for ``beat_count[9]`` in the tree stage's own report. Two defects of the script follow, and neither has been
+changed or run yet:
+
+* it moves a register that is inside the limit only because it is off the
+  target, and judges a move by the distance from the target rather than
+  from the mean that the sign-off holds;
+* it takes far-sink buffer leaves, two stages below a branch leaf, whose
+  routed delay the placement estimate reads 38 ps short here, as
+  candidates.
+
+The closure flow therefore does not yet sign off as well as the fourth
+round of the old flow (SIGNOFF OPEN with mutants alone), so the old rounds
+stay the sign-off default (``make signoff``, ``signoff/deq_top.toml``
+``[vars]``) and are kept; release 1.0 is not made.
+
 
 Paths that set hold
 -------------------

@@ -35,11 +35,14 @@ Open items:
   the wrong edge reads as a difference, and the extra residual read runs
   out of the check's fixed 28 s limit, which `patience` does not raise.
 * **Port register skew** passes on `eco4` with 0.07 ps to spare.
-* **The top's new flow** (`make top-closure-eco`, below) is routed through
-  its one ECO round but misses setup by 13.85 ps (the load input's enable)
-  and port register skew (89.8 ps at two estimate output registers); the
-  `eco4` rounds stay the signed-off top until it signs off at least as
-  well.
+* **The top's new flow** (`make top-closure-eco`, below), in its second
+  version (commit 3cbdcd4, run from a clean clone), meets setup by 0.8 ps
+  and hold by 4.0 ps but fails port register skew: 74.3 ps against
+  45.21 ps at three load registers that its port clock script moved onto
+  a far-sink buffer leaf ([runs/closure.rst](runs/closure.rst), section
+  "The run from a clean checkout of 3cbdcd4"). The `eco4` rounds stay the
+  signed-off top and the default of `make signoff` until it signs off at
+  least as well, and release 1.0 waits for it.
 * Every timing and power figure rests on the fakeram's abstract,
   typical-only model, so all of them are estimates. Hold at FF in flat
   timing and in the node rests on the fakeram's 50 ps hold time at the
@@ -79,7 +82,8 @@ from a clean checkout of commit fa32866, recorded at commit 835606d
 | mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | `signoff run --only bench,mutants`, bench of bc0cf78 ([runs/function.rst](runs/function.rst)) | open at the top (`signoff/pending`) |
 | flat timing across the hierarchy | met | func SS setup +20.3 ps, shift +89.2 ps; hold func FF +2.6 ps, shift FF +5.8 ps | `make check-flat-timing`, fa32866 | met |
 | node views against flat timing | none | input classes within 2.6 ps at SS and FF (52.3 ps with the old views) | `scripts/view_agreement.sh` on `eco4`, 13c92b2 ([runs/closure.rst](runs/closure.rst)) | recorded |
-| closure flow, setup and port skew | 0 ps slack; 45.21 ps | -13.85 ps; 89.8 ps | `signoff run --only slack,clocks,electrical` on `closure_eco`, bb06adc | open (`signoff/pending`), not the signed-off top |
+| closure flow, setup, hold and port skew | 0 ps slack; 45.21 ps | +0.8 ps at SS, +4.0 ps at FF; 74.3 ps at SS, 3 of 393 over | `signoff run --release` on `closure_eco`, clean clone of 3cbdcd4 | skew open (`signoff/pending`), not the signed-off top |
+| release bars (`--release`) | nothing open | node SIGNOFF PASS (29 checks); top: port skew of the closure flow and the mutants | `signoff run --release`, clean clone of 3cbdcd4 ([runs/closure.rst](runs/closure.rst)) | node met; top open, no release made |
 | hand-off views | built and checked | 23 files, every check passed | `make handoff` on `eco4`, 80a9fa1 ([runs/handoff.rst](runs/handoff.rst)) | met |
 
 ## Node views and the top's new flow
@@ -98,12 +102,18 @@ pins on a clock net of their own, and ends with one scripted ECO round
 (`flow/top/closure_eco.tcl`) in place of four. Its base flow met every
 pin's transition limit with no round (303.5 ps worst against 320). The
 sign-off takes it with `-D flow=closure -D final=closure_eco -D
-views=views`. Its slack, clocks and electrical checks
-(`build/scratch/top_closure`, flow of commit bb06adc) passed electrical and
-hold (+1.3 ps) and read setup -13.85 ps, where flat timing reads
--13.8 ps on the same path, and port skew 89.8 ps; the causes and the
-next fixes are in [runs/closure.rst](runs/closure.rst), section "The
-closure flow's run". The rest of its sign-off has not run.
+views=views`. Its first version (commit bb06adc) missed setup by
+13.85 ps and port skew by 44.6 ps. The second (commit 3cbdcd4) places the
+logic between each interface's ports and its port registers in the
+interface's box, delays each branch that serves port registers alone
+(the estimate output's clock gate among them) to 15 ps after the mean, and
+moves port registers off far or late leaves (`flow/top/port_clock.tcl`).
+From a clean clone its release run passed slack (setup +0.8 ps, hold
++4.0 ps), electrical, LVS, IR, bench, coverage and gate simulation, and
+failed port skew at 74.3 ps, at three registers that the move step itself
+put on a far-sink buffer leaf; the causes and the next fix are in
+[runs/closure.rst](runs/closure.rst), sections "The closure flow at the
+causes of its misses" and "The run from a clean checkout of 3cbdcd4".
 
 ## Hand-off
 
@@ -138,8 +148,8 @@ It checks the locked limits, the design rules, every testbench run,
 coverage and mutants at both levels, the model's self-test, the node flow
 through global placement with its constraint and supply checks, the early
 sign-off of both levels, and the floorplan and scan check of the placed
-node. It passed from a clean checkout of commit bb06adc (9 steps passed,
-0 failed, 19 minutes with a top routing run beside it).
+node. It passed from a clean checkout of commit 3cbdcd4 (9 steps passed,
+0 failed, 14 minutes with a top layout run and a sign-off run beside it).
 
 `make signoff` rebuilds both levels to GDS, with the ECO stages
 (`make node-eco`, `make top-eco`, `make top-eco2`, `make top-eco3`,
