@@ -433,6 +433,48 @@ changed or run yet:
   routed delay the placement estimate reads 38 ps short here, as
   candidates.
 
+``make signoff`` in the same clone (``scripts/signoff_all.sh`` at
+3cbdcd4, whose defaults then named the closure flow) gave:
+
+.. list-table:: ``make signoff`` from the clean clone of 3cbdcd4
+   :header-rows: 1
+
+   * - step
+     - result
+   * - node sign-off
+     - SIGNOFF PASS, 28 checks
+   * - top sign-off (``closure_eco``)
+     - SIGNOFF FAIL: 27 checks pass, clocks fail (the port register skew
+       above), mutants open; setup +0.841 ps, hold +4.038 ps, clock-pin
+       slew 59.853 ps at TT against 60 ps, IR 1.076% (VSS), 331.9 mW;
+       DRC, LVS and routing pass
+   * - bump-to-instance drop at 1.25x peak
+     - PASS: VDD and VSS within 3%, VSS 1.769%, node 0.423% against 1.5%
+   * - floorplan of the node and the top, SLVT share, hops, reset from
+       unknown state
+     - PASS (top SLVT 0.7%; 7 hops within 220.49 um; 9 chains, 896 flops
+       of the top on each of chains 0 to 7)
+   * - scan shift of the top's final netlist
+     - PASS, 9 chains, 676 s
+   * - flat timing
+     - PASS: func setup +0.8 ps at SS, hold +3.7 ps at FF; shift setup
+       +147.3 ps, hold +8.6 ps at FF
+   * - hand-off
+     - PASS: built from ``closure_eco`` and checked (``make handoff``)
+
+The node's release run (``signoff run signoff/deq_node.toml --release -j 4
+--out build/release_run/deq_node``) ended with SIGNOFF PASS (29 checks,
+the record among them) in 36 minutes. The top's release run read the two
+items above as failing and open: port register skew fails, and mutants
+read 25 of 30 caught, 83.3% against 85% (one more proved equivalent), the
+item of the pending row, which a release run does not accept as open.
+It ended with SIGNOFF FAIL (28 checks pass; clocks and mutants fail)
+after about 86 minutes on 6 threads; DRC, which passed, ended last.
+
+``make signoff`` took 3 h 39 min (22:01 to 01:40 UTC, node stages already
+up to date, the release runs beside it) and exited with status 2 on the
+top's sign-off; every other step passed.
+
 The closure flow therefore does not yet sign off as well as the fourth
 round of the old flow (SIGNOFF OPEN with mutants alone), so the old rounds
 stay the sign-off default (``make signoff``, ``signoff/deq_top.toml``

@@ -213,6 +213,15 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0 router markers, DRC not run
      - not read
+   * - top, closure flow of commit 3cbdcd4 from a clean clone (``closure_eco``), ``make signoff`` and ``--release``
+     - top
+     - GDS, full sign-off, SIGNOFF FAIL (27 pass; port register skew 74.3 ps fails, mutants open); DRC, LVS, routing pass (:doc:`closure`)
+     - +0.8
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 5,153
    * - hand-off views of the node's ``eco`` and the top's ``eco4`` (``make handoff``)
      - both
      - hand-off built and every check passed (:doc:`handoff`)

@@ -36,8 +36,9 @@ Open items:
   out of the check's fixed 28 s limit, which `patience` does not raise.
 * **Port register skew** passes on `eco4` with 0.07 ps to spare.
 * **The top's new flow** (`make top-closure-eco`, below), in its second
-  version (commit 3cbdcd4, run from a clean clone), meets setup by 0.8 ps
-  and hold by 4.0 ps but fails port register skew: 74.3 ps against
+  version (commit 3cbdcd4, run from a clean clone), meets setup by 0.8 ps,
+  hold by 4.0 ps and the clock-pin slew limit by 0.15 ps (59.85 ps at TT),
+  all with almost no margin, but fails port register skew: 74.3 ps against
   45.21 ps at three load registers that its port clock script moved onto
   a far-sink buffer leaf ([runs/closure.rst](runs/closure.rst), section
   "The run from a clean checkout of 3cbdcd4"). The `eco4` rounds stay the
@@ -179,6 +180,15 @@ check passed, and the node's views and LEF and the top's databases of
 every round had the same SHA-256 as the earlier build's
 ([runs/layout.rst](runs/layout.rst), section "`make signoff` from a clean
 checkout").
+From a clean clone of commit 3cbdcd4, whose `make signoff` then took the
+closure flow, it ran in 3 h 39 min with the node's stages already built in
+that clone, and exited with status 2: node SIGNOFF PASS, top SIGNOFF FAIL
+on port register skew with mutants open, and every own check, the
+drop, the maps and the hand-off passed
+([runs/closure.rst](runs/closure.rst)). Commit 3cbdcd4 also changed
+`flow/top/post_cts.tcl` (a call that only the closure flow defines), so
+the old flow's stages from the tree on run again in `make signoff`, with
+equal results expected; that has not been run.
 `make ir-trial` estimates the top's static drop for the committed grid before
 the top is built (`scripts/ir_grid_trial.tcl`).
 
