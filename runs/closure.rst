@@ -475,6 +475,16 @@ after about 86 minutes on 6 threads; DRC, which passed, ended last.
 up to date, the release runs beside it) and exited with status 2 on the
 top's sign-off; every other step passed.
 
+``scripts/view_agreement.sh --out build/view_agreement/closure_eco --jobs
+1`` in the same clone compared the nodes' views with flat timing on this
+top, in both modes at SS and FF. As on ``eco4``, the views are at most
+4.0 ps optimistic on the node's inputs (hold of ``cout_ready`` at FF;
+setup at most 2.5 ps), and optimistic on its outputs by up to 40.5 ps in
+setup (``cin_ready`` at FF) and 20.5 ps in hold (``cout_valid`` at SS),
+which flat timing covers in ``make signoff``; the largest negative
+differences, where the views are pessimistic, are on the scan paths in
+``shift``.
+
 The closure flow therefore does not yet sign off as well as the fourth
 round of the old flow (SIGNOFF OPEN with mutants alone), so the old rounds
 stay the sign-off default (``make signoff``, ``signoff/deq_top.toml``
