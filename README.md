@@ -83,6 +83,7 @@ from a clean checkout of commit fa32866, recorded at commit 835606d
 | mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | `signoff run --only bench,mutants`, bench of bc0cf78 ([runs/function.rst](runs/function.rst)) | open at the top (`signoff/pending`) |
 | flat timing across the hierarchy | met | func SS setup +20.3 ps, shift +89.2 ps; hold func FF +2.6 ps, shift FF +5.8 ps | `make check-flat-timing`, fa32866 | met |
 | node views against flat timing | none | input classes within 2.6 ps at SS and FF (52.3 ps with the old views) | `scripts/view_agreement.sh` on `eco4`, 13c92b2 ([runs/closure.rst](runs/closure.rst)) | recorded |
+| node views against flat timing, closure top | none | inputs within 4.0 ps; outputs up to 40.5 ps optimistic in setup, 20.5 ps in hold (flat timing covers them) | `scripts/view_agreement.sh` on `closure_eco`, clean clone of 3cbdcd4 ([runs/closure.rst](runs/closure.rst)) | recorded |
 | closure flow, setup, hold and port skew | 0 ps slack; 45.21 ps | +0.8 ps at SS, +4.0 ps at FF; 74.3 ps at SS, 3 of 393 over | `signoff run --release` on `closure_eco`, clean clone of 3cbdcd4 | skew open (`signoff/pending`), not the signed-off top |
 | release bars (`--release`) | nothing open | node SIGNOFF PASS (29 checks); top: port skew of the closure flow and the mutants | `signoff run --release`, clean clone of 3cbdcd4 ([runs/closure.rst](runs/closure.rst)) | node met; top open, no release made |
 | hand-off views | built and checked | 23 files, every check passed | `make handoff` on `eco4`, 80a9fa1 ([runs/handoff.rst](runs/handoff.rst)) | met |
