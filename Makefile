@@ -297,8 +297,8 @@ top-late-report: top-final
 	  $(TOP_STAMPS)/final $(ROOT)/flow/top/report_late.tcl
 
 # feed points of the bumps, written into the sign-off configuration
-top-bumps: top-floorplan
-	BUMPS_ODB=$(TOP_RESULTS)/2_floorplan.odb BUMPS_TOML=$(ROOT)/signoff/deq_top.toml \
+top-bumps: top-closure-floorplan
+	BUMPS_ODB=$(CLOSURE_RESULTS)/2_floorplan.odb BUMPS_TOML=$(ROOT)/signoff/deq_top.toml \
 	  openroad -exit -no_init -no_splash $(ROOT)/flow/top/bumps.tcl
 
 # the picture of the top after its ECO rounds: nodes, spine cells and
@@ -396,14 +396,14 @@ top-image: top-place
 	  -rd show="die macro logic flop buffer M9"
 
 # the node's feed points, where the top's M7 straps cross its M6 straps
-node-feed-points: top-floorplan node-floorplan
-	FEED_TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb FEED_NODE_ODB=$(NODE_RESULTS)/2_floorplan.odb \
+node-feed-points: top-closure-floorplan node-floorplan
+	FEED_TOP_ODB=$(CLOSURE_RESULTS)/2_floorplan.odb FEED_NODE_ODB=$(NODE_RESULTS)/2_floorplan.odb \
 	  FEED_TOML=$(ROOT)/signoff/deq_node.toml \
 	  openroad -exit -no_init -no_splash $(ROOT)/flow/node/feed_points.tcl
 
 # both levels to GDS, the generated supply tables, then the sign-off command
 # on the node and the top and the project's own checks
-signoff: top-eco4 node-abstract top-bumps node-feed-points
+signoff: top-closure-eco node-views top-bumps node-feed-points
 	git diff --exit-code signoff/deq_node.toml signoff/deq_top.toml
 	scripts/signoff_all.sh
 

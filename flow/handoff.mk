@@ -1,7 +1,7 @@
 # hand-off to chip integration, from each level's final database
 HANDOFF_NODE_RESULTS ?= $(BUILD)/node/results/asap7/deq_node/eco
-HANDOFF_TOP_RESULTS ?= $(BUILD)/top/results/asap7/deq_top/eco4
-HANDOFF_NODE_VIEWS ?= $(BUILD)/node/abstract
+HANDOFF_TOP_RESULTS ?= $(BUILD)/top/results/asap7/deq_top/closure_eco
+HANDOFF_NODE_VIEWS ?= $(BUILD)/node/views
 HANDOFF_NODE_SIGNOFF ?= $(BUILD)/signoff/deq_node
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/deq_top
 HANDOFF_DIR ?= $(BUILD)/handoff

@@ -46,8 +46,8 @@ check-flat-timing:
 
 SCAN_NODE_NETLIST ?= build/node/results/asap7/deq_node/eco/6_final.v
 SCAN_NODE_CHAINS ?= build/node/results/asap7/deq_node/base/scan_chains.txt
-SCAN_TOP_NETLIST ?= build/top/results/asap7/deq_top/eco4/6_final.v
-SCAN_TOP_CHAINS ?= build/top/results/asap7/deq_top/base/scan_chains.txt
+SCAN_TOP_NETLIST ?= build/top/results/asap7/deq_top/closure_eco/6_final.v
+SCAN_TOP_CHAINS ?= build/top/results/asap7/deq_top/closure/scan_chains.txt
 SCAN_SHIFT_LEVELS ?= node top
 
 .PHONY: check-scan-shift
@@ -67,7 +67,7 @@ check-scan-shift:
 
 IR_TOP_TABLES ?= build/signoff/deq_top/ir
 IR_NODE_TABLES ?= build/signoff/deq_node/ir
-IR_TOP_DEF ?= build/top/results/asap7/deq_top/eco4/6_final.def
+IR_TOP_DEF ?= build/top/results/asap7/deq_top/closure_eco/6_final.def
 IR_NODE_DEF ?= build/node/results/asap7/deq_node/eco/6_final.def
 # IR_SUM_ARGS=--selftest feeds the check bad tables, --verbose lists every node
 IR_SUM_ARGS ?=
@@ -80,7 +80,7 @@ check-ir-sum:
 ir-maps:
 	python3 scripts/ir_maps.py --top $(IR_TOP_TABLES) --node $(IR_NODE_TABLES) \
 	  --top-def $(IR_TOP_DEF) --node-def $(IR_NODE_DEF) \
-	  --lef build/node/abstract/deq_node.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  --lef build/node/views/deq_node.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
 	  --bumps signoff/deq_top.toml --out runs/ir
 

@@ -5,8 +5,8 @@
 # fails unless both sessions end with their last line
 set -u -o pipefail
 cd "$(dirname "$0")/.."
-top=${1:-build/top/results/asap7/deq_top/eco4}
-views=${2:-build/node/abstract}
+top=${1:-build/top/results/asap7/deq_top/closure_eco}
+views=${2:-build/node/views}
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 
 libraries() {

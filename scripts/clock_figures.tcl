@@ -96,4 +96,35 @@ if {[llength $node_pins] != 8} {
 group "clk at the nodes' clk pins" $node_pins clk
 group "clk at the top's registers" $clk_registers clk
 group "ctl_clk at the top's registers" $ctl_registers ctl_clk
+
+# the port registers of clk as sign-off counts them (flow/top/port_clock.tcl)
+# against the mean of sign-off's clock arrival script, midway between early
+# and late, the five furthest from it
+source [file join [file dirname [info script]] .. flow top port_clock.tcl]
+lassign [::clock_arrival::measure clk] name pins means
+set corner_name [lindex [dict keys $means] 0]
+if {[dict size $means] != 1} {
+  error "clock figures: [dict size $means] corners loaded, not 1"
+}
+set mean [dict get $means $corner_name]
+set offsets {}
+foreach inst [port_clock_registers] {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk $corner_name]} {
+    continue
+  }
+  lappend offsets [list [$inst getName] [expr {([dict get $times clk $corner_name] - $mean) * 1e12}]]
+}
+if {[llength $offsets] < 100} {
+  error "clock figures: only [llength $offsets] port registers of clk"
+}
+set by_size [lsort -decreasing -command {apply {{a b} {
+  expr {abs([lindex $a 1]) < abs([lindex $b 1]) ? -1 : abs([lindex $a 1]) > abs([lindex $b 1]) ? 1 : 0}}}} $offsets]
+set sorted [lsort -real -index 1 $offsets]
+puts [format "figure %s port registers of clk: %d, mean of all registers %.1f ps, from %+.1f to %+.1f ps of it" \
+  $::env(CLOCK_CORNER) [llength $offsets] [expr {$mean * 1e12}] [lindex $sorted 0 1] [lindex $sorted end 1]]
+foreach entry [lrange $by_size 0 4] {
+  puts [format "figure %s port register %s: %+.1f ps" $::env(CLOCK_CORNER) {*}$entry]
+}
 puts "figures: done"

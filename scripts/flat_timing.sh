@@ -26,7 +26,7 @@ while [[ $# -gt 0 ]]; do
 done
 
 node_results=${FLAT_NODE_RESULTS:-build/node/results/asap7/deq_node/eco}
-top_results=${FLAT_TOP_RESULTS:-build/top/results/asap7/deq_top/eco4}
+top_results=${FLAT_TOP_RESULTS:-build/top/results/asap7/deq_top/closure_eco}
 jobs=${FLAT_JOBS:-2}
 
 # libraries as the platform lists them, standard cells first since the first

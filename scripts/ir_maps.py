@@ -245,11 +245,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="build/signoff/deq_top/ir")
     parser.add_argument("--node", default="build/signoff/deq_node/ir")
-    parser.add_argument("--top-def", default="build/top/results/asap7/deq_top/eco4/6_final.def")
+    parser.add_argument("--top-def", default="build/top/results/asap7/deq_top/closure_eco/6_final.def")
     parser.add_argument("--node-def", default="build/node/results/asap7/deq_node/eco/6_final.def")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     parser.add_argument("--lef", nargs="+", default=[
-        "build/node/abstract/deq_node.lef",
+        "build/node/views/deq_node.lef",
         f"{flow_home}/platforms/asap7/lef/fakeram_256x128.lef",
         f"{flow_home}/platforms/asap7/lef/fakeram_256x64.lef"])
     parser.add_argument("--bumps", default="signoff/deq_top.toml")

@@ -10,7 +10,7 @@ out=build/signoff_all
 mkdir -p "$out"
 jobs=${SIGNOFF_CORES:-14}
 node_odb=build/node/results/asap7/deq_node/eco/6_final.odb
-top_odb=build/top/results/asap7/deq_top/eco4/6_final.odb
+top_odb=build/top/results/asap7/deq_top/closure_eco/6_final.odb
 
 results=()
 failed=0

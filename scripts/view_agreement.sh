@@ -9,9 +9,9 @@ cd "$root"
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 platform=$flow_home/platforms/asap7
 
-top_results=build/top/results/asap7/deq_top/eco4
+top_results=build/top/results/asap7/deq_top/closure_eco
 node_results=build/node/results/asap7/deq_node/eco
-views=build/node/abstract
+views=build/node/views
 out=build/view_agreement
 modes="func shift"
 corners="slow fast"

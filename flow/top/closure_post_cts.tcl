@@ -8,7 +8,7 @@
 # sign-off limit is 45.2 ps either side of the mean; the 15 ps are for the
 # inputs into the port registers, the load input's enable and the estimate
 # output's ready into its clock gate. The top's post-tree script then takes
-# the port registers left on far or late leaves to nearer ones.
+# the port registers left more than 25 ps from the mean to leaves nearer it.
 set ::clock_tree_built 1
 source $::env(DEQ_SDC)
 estimate_parasitics -placement

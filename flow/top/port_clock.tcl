@@ -7,16 +7,27 @@
 # whose registers are mostly port registers) until their port registers'
 # mean arrival at SS is within half a buffer of the target after the mean.
 # port_clock_rehook, which the top's post-tree script calls after the far
-# sinks have their buffers, takes the port registers that are still more
-# than port_late from the target, such as the estimate output's skid and
-# ready registers, which the routed closure top had 90 ps late on a leaf
+# sinks have their buffers, takes only the port registers that are still
+# more than port_window from the mean, such as the estimate output's skid
+# and ready registers, which the routed closure top had 90 ps late on a leaf
 # buffer 45 um away that served two groups of sinks 93 um apart, and hangs
-# each on the leaf net of its own branch (the same clock gate, or none)
-# nearest the target, among those whose driver is within port_far of it,
-# measuring again after each move. An early one with no such leaf gets up
-# to two delay buffers of its own ahead of its clock pin.
+# each on a leaf net of its own branch (the same clock gate, or none) whose
+# driver is within port_far of it, whose registers' mean arrival is within
+# port_window of the mean, and that is nearest the target, measuring again
+# after each move and undoing a move that did not bring the register
+# port_gain nearer the mean. Every move is judged by the distance from the
+# mean, which sign-off holds, not from the target. The far sinks' own leaf
+# nets (clkleaf_*) take no register: in the clean clone of the flow's
+# earlier version three load registers moved from 11 ps before the mean
+# onto one, estimated 36 ps after the mean and routed 74 ps after it. No
+# leaf takes more than port_leaf_moves registers, since the earlier version
+# hung 30 registers within 11 ps of the mean on one leaf, whose clock pins
+# then had the design's worst slew (59.9 ps against 60) and arrived up to
+# 33 ps after the mean. An early register with no such leaf gets up to two
+# delay buffers of its own ahead of its clock pin.
 set ::port_target 15e-12
-set ::port_late 20e-12
+set ::port_window 25e-12
+set ::port_leaf_moves 4
 set ::port_far 30.0
 set ::port_gain 5e-12
 
@@ -167,7 +178,8 @@ proc port_clock_rehook {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [::clock_arrival::measure clk] name pins means
-  set target [expr {[dict get $means slow] + $::port_target}]
+  set mean [dict get $means slow]
+  set target [expr {$mean + $::port_target}]
   set registers [port_clock_registers]
   if {[llength $registers] < 100} {
     error "port clock: only [llength $registers] port registers of clk"
@@ -175,6 +187,8 @@ proc port_clock_rehook {} {
   set moved 0
   set kept 0
   set delayed 0
+  set undone 0
+  set taken {}
   foreach inst $registers {
     set clock_pin [$inst findITerm CLK]
     set net [$clock_pin getNet]
@@ -182,17 +196,20 @@ proc port_clock_rehook {} {
       continue
     }
     set arrival [port_clock_slow $inst]
-    if {$arrival eq "" || abs($arrival - $target) <= $::port_late} {
+    if {$arrival eq "" || abs($arrival - $mean) <= $::port_window} {
       continue
     }
-    set off [expr {abs($arrival - $target)}]
+    set off [expr {abs($arrival - $mean)}]
     set driver [$net getFirstOutput]
     # leaf nets of the same branch near the register, by their registers'
     # mean arrival
     set best NULL
+    set best_target 0
     set best_off 0
     foreach candidate [port_clock_nets [port_clock_source $net]] {
-      if {$candidate eq $net} {
+      set candidate_name [$candidate getName]
+      if {$candidate eq $net || [string match clkleaf_* $candidate_name] ||
+          ([dict exists $taken $candidate_name] && [dict get $taken $candidate_name] >= $::port_leaf_moves)} {
         continue
       }
       set candidate_driver [$candidate getFirstOutput]
@@ -213,17 +230,43 @@ proc port_clock_rehook {} {
       if {![llength $times]} {
         continue
       }
-      set candidate_off [expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - $target)}]
-      if {$best eq "NULL" || $candidate_off < $best_off} {
+      set candidate_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set candidate_off [expr {abs($candidate_mean - $mean)}]
+      set candidate_target [expr {abs($candidate_mean - $target)}]
+      if {$candidate_off > $::port_window || $candidate_off > $off - $::port_gain} {
+        continue
+      }
+      if {$best eq "NULL" || $candidate_target < $best_target} {
         set best $candidate
+        set best_target $candidate_target
         set best_off $candidate_off
       }
     }
-    if {$best ne "NULL" && $best_off < $off - $::port_gain} {
+    if {$best ne "NULL"} {
       set from [$net getName]
       $clock_pin disconnect
       $clock_pin connect $best
+      # the leaf's new load, before the next register is placed on it
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set now [port_clock_slow $inst]
+      if {$now eq ""} {
+        error "port clock: [$inst getName] has no arrival of clk on [$best getName]"
+      }
+      if {abs($now - $mean) > $off - $::port_gain} {
+        # the new leaf is no nearer the mean once loaded: back to the old one
+        $clock_pin disconnect
+        $clock_pin connect $net
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        incr undone
+        puts [format "port clock: %s stays on %s (%+.1f ps from the mean), %s would give %+.1f ps" \
+          [$inst getName] $from [expr {($arrival - $mean) * 1e12}] [$best getName] \
+          [expr {($now - $mean) * 1e12}]]
+        continue
+      }
       incr moved
+      dict incr taken [$best getName]
       # a leaf left without sinks loses its buffer
       set sinks 0
       foreach iterm [$net getITerms] {
@@ -234,24 +277,19 @@ proc port_clock_rehook {} {
       if {$sinks == 0 && $driver ne "NULL"} {
         odb::dbInst_destroy [$driver getInst]
         odb::dbNet_destroy $net
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
       }
-      # the leaf's new load, before the next register is placed on it
-      estimate_parasitics -placement
-      sta::worst_slack_cmd max
-      set now [port_clock_slow $inst]
-      if {$now eq ""} {
-        error "port clock: [$inst getName] has no arrival of clk on [$best getName]"
-      }
-      puts [format "port clock: %s from %s (%+.1f ps from the target) to %s (%+.1f ps)" \
-        [$inst getName] $from [expr {($arrival - $target) * 1e12}] \
-        [$best getName] [expr {($now - $target) * 1e12}]]
-    } elseif {$arrival < $target} {
-      # an early register with no leaf nearer the target gets delay
-      # buffers of its own ahead of its clock pin
+      puts [format "port clock: %s from %s (%+.1f ps from the mean) to %s (%+.1f ps)" \
+        [$inst getName] $from [expr {($arrival - $mean) * 1e12}] \
+        [$best getName] [expr {($now - $mean) * 1e12}]]
+    } elseif {$arrival < $mean} {
+      # an early register with no leaf nearer the mean gets delay buffers
+      # of its own ahead of its clock pin
       set first $inst
       set pin CLK
       set added 0
-      while {$arrival < $target - $::port_late && $added < 2} {
+      while {$arrival < $mean - $::port_window && $added < 2} {
         lassign [$first getLocation] x y
         insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins "[$first getName]/$pin"] \
           -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
@@ -267,15 +305,15 @@ proc port_clock_rehook {} {
         }
       }
       incr delayed
-      puts [format "port clock: %s on %s gets %d delay buffers, now %+.1f ps from the target" \
-        [$inst getName] [$net getName] $added [expr {($arrival - $target) * 1e12}]]
+      puts [format "port clock: %s on %s gets %d delay buffers, now %+.1f ps from the mean" \
+        [$inst getName] [$net getName] $added [expr {($arrival - $mean) * 1e12}]]
     } else {
       incr kept
-      puts [format "port clock: %s stays on %s, %+.1f ps from the target, no nearer leaf" \
-        [$inst getName] [$net getName] [expr {($arrival - $target) * 1e12}]]
+      puts [format "port clock: %s stays on %s, %+.1f ps from the mean, no leaf nearer it" \
+        [$inst getName] [$net getName] [expr {($arrival - $mean) * 1e12}]]
     }
   }
-  puts "port clock: [llength $registers] port registers, $moved moved to another leaf, $delayed delayed, $kept left off the target"
+  puts "port clock: [llength $registers] port registers, $moved moved to another leaf, $undone moves undone, $delayed delayed, $kept left more than [expr {$::port_window * 1e12}] ps from the mean"
 }
 
 # registers below a clock net, through the tree's buffers
