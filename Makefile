@@ -10,12 +10,10 @@ export NUM_CORES
 # on make's command line overrides them all, and the results then differ.
 NODE_CORES := 8
 TOP_CORES := 10
-ECO_ROUND_CORES := 14
 node-synth node-floorplan node-global-place node-place node-cts node-grt node-route \
   node-final node-eco node-abstract: NUM_CORES = $(NODE_CORES)
 node-views: NUM_CORES = 2
-top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco: NUM_CORES = $(TOP_CORES)
-top-eco2 top-eco3 top-eco4: NUM_CORES = $(ECO_ROUND_CORES)
+top-synth top-floorplan top-place: NUM_CORES = $(TOP_CORES)
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 STAGE := $(ROOT)/flow/stage.sh
@@ -216,103 +214,16 @@ top-place: top-floorplan
 	  "$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc" \
 	  $(TOP_STAMPS)/floorplan $(TOP_CONFIG) $(PLACE_HOOKS) $(ROOT)/flow/top/post_global_place.tcl
 
-top-cts: top-place
-	$(STAGE) $(TOP_STAMPS)/cts "$(TOP_ORFS) do-4_1_cts do-4_cts" \
-	  $(TOP_STAMPS)/place $(TOP_LATE) $(CTS_HOOKS)
-
-top-grt: top-cts
-	$(STAGE) $(TOP_STAMPS)/grt "$(TOP_ORFS) do-5_1_grt" \
-	  $(TOP_STAMPS)/cts $(TOP_LATE)
-
-top-route: top-grt
-	$(STAGE) $(TOP_STAMPS)/route \
-	  "$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" \
-	  $(TOP_STAMPS)/grt $(TOP_LATE)
-
-# the node's GDS is merged into the top's
-top-final: top-route
-	$(STAGE) $(TOP_STAMPS)/final "$(TOP_ORFS) do-finish do-gds" \
-	  $(TOP_STAMPS)/route $(TOP_LATE) $(NODE_ECO_RESULTS)/6_final.gds
-
-# ECO on the routed top, as a variant of its own, whose results the
-# sign-off takes
-TOP_ECO_RESULTS := $(BUILD)/top/results/asap7/deq_top/eco
-TOP_ECO_ORFS = $(call orfs,top,FLOW_VARIANT=eco)
-
-top-eco: top-final
-	$(STAGE) $(BUILD)/top/stamps/eco/final \
-	  "mkdir -p $(TOP_ECO_RESULTS) && \
-	   cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/ && \
-	   $(TOP_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco && \
-	   $(TOP_ECO_ORFS) do-6_report do-gds" \
-	  $(TOP_STAMPS)/final $(ROOT)/flow/top/eco.tcl
-
-# second, small ECO round on the routed ECO variant, as the variant eco2,
-# whose results the sign-off takes
-TOP_ECO2_RESULTS := $(BUILD)/top/results/asap7/deq_top/eco2
-TOP_ECO2_ORFS = $(call orfs,top,FLOW_VARIANT=eco2)
-
-top-eco2: top-eco
-	$(STAGE) $(BUILD)/top/stamps/eco2/final \
-	  "mkdir -p $(TOP_ECO2_RESULTS) && \
-	   cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO2_RESULTS)/ && \
-	   DEQ_NODES_SDC=$(ROOT)/constraints/deq_top_nodes.sdc $(TOP_ECO2_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/eco2.tcl RUN_LOG_NAME_STEM=eco2 && \
-	   $(TOP_ECO2_ORFS) do-6_report do-gds" \
-	  $(BUILD)/top/stamps/eco/final $(ROOT)/flow/top/eco2.tcl $(ROOT)/constraints/deq_top_nodes.sdc
-
-# third round on the routed second round, as the variant eco3, whose results
-# the sign-off takes
-TOP_ECO3_RESULTS := $(BUILD)/top/results/asap7/deq_top/eco3
-TOP_ECO3_ORFS = $(call orfs,top,FLOW_VARIANT=eco3)
-
-top-eco3: top-eco2
-	$(STAGE) $(BUILD)/top/stamps/eco3/final \
-	  "mkdir -p $(TOP_ECO3_RESULTS) && \
-	   cp $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/6_final.sdc $(TOP_ECO2_RESULTS)/6_final.spef $(TOP_ECO3_RESULTS)/ && \
-	   DEQ_NODES_SDC=$(ROOT)/constraints/deq_top_nodes.sdc $(TOP_ECO3_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/eco3.tcl RUN_LOG_NAME_STEM=eco3 && \
-	   $(TOP_ECO3_ORFS) do-6_report do-gds" \
-	  $(BUILD)/top/stamps/eco2/final $(ROOT)/flow/top/eco3.tcl $(ROOT)/constraints/deq_top_nodes.sdc
-
-# fourth round: a change of flavor of cells on the third round's routed
-# database, with no new routing, as the variant eco4, whose results the
-# sign-off takes
-TOP_ECO4_RESULTS := $(BUILD)/top/results/asap7/deq_top/eco4
-TOP_ECO4_ORFS = $(call orfs,top,FLOW_VARIANT=eco4)
-
-top-eco4: top-eco3
-	$(STAGE) $(BUILD)/top/stamps/eco4/final \
-	  "mkdir -p $(TOP_ECO4_RESULTS) && \
-	   cp $(TOP_ECO3_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/6_final.sdc $(TOP_ECO4_RESULTS)/ && \
-	   $(TOP_ECO4_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/eco4.tcl RUN_LOG_NAME_STEM=eco4 && \
-	   $(TOP_ECO4_ORFS) do-6_report do-gds" \
-	  $(BUILD)/top/stamps/eco3/final $(ROOT)/flow/top/eco4.tcl
-
-.PHONY: top-eco top-eco2 top-eco3 top-eco4
-
-top-late-report: top-final
-	$(STAGE) $(TOP_STAMPS)/late_report \
-	  "for stage in 4_cts 5_1_grt 6_final; do \
-	     REPORT_STAGE=\$$stage $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/report_late.tcl \
-	       RUN_LOG_NAME_STEM=report_\$$stage || exit 1; done" \
-	  $(TOP_STAMPS)/final $(ROOT)/flow/top/report_late.tcl
-
 # feed points of the bumps, written into the sign-off configuration
 top-bumps: top-closure-floorplan
 	BUMPS_ODB=$(CLOSURE_RESULTS)/2_floorplan.odb BUMPS_TOML=$(ROOT)/signoff/deq_top.toml \
 	  openroad -exit -no_init -no_splash $(ROOT)/flow/top/bumps.tcl
 
-# the picture of the top after its ECO rounds: nodes, spine cells and
-# ports, without fill and straps
-top-final-image: top-eco4
-	IMAGE_STAGE=6_final IMAGE_BOXES=$(TOP_ECO4_RESULTS)/6_final.boxes $(TOP_ECO4_ORFS) run \
-	  RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl RUN_LOG_NAME_STEM=layout_boxes_final
-	klayout -zz -r $(IMAGE) -rd boxes=$(TOP_ECO4_RESULTS)/6_final.boxes -rd png=$(ROOT)/runs/top_final.png -rd width=300 \
-	  -rd show="die macro logic flop buffer pin"
-
-.PHONY: top-cts top-grt top-route top-final top-late-report top-bumps top-final-image
+.PHONY: top-bumps
 
 # the top on the node's new views (flow/top/closure.mk), as the variant
-# closure, beside the rounds above until it signs off as well
+# closure, from its own synthesis; the stages above (the variant base, on
+# the placed node's views) serve CI's early run and the placement pictures
 CLOSURE_CONFIG := $(ROOT)/flow/top/closure.mk $(TOP_CONFIG)
 CLOSURE_STAMPS := $(BUILD)/top/stamps/closure
 CLOSURE_PORT_HOOKS := $(ROOT)/flow/top/port_registers.tcl $(ROOT)/flow/top/closure_place.tcl
@@ -373,6 +284,15 @@ top-closure-eco: top-closure-final
 	   $(CLOSURE_ECO_ORFS) do-6_report do-gds" \
 	  $(CLOSURE_STAMPS)/final $(ROOT)/flow/top/closure_eco.tcl
 
+# the closure top's timing at the tree, global route and the routed
+# database, in mode func (flow/top/report_late.tcl)
+top-closure-late-report: top-closure-final
+	$(STAGE) $(CLOSURE_STAMPS)/late_report \
+	  "for stage in 4_cts 5_1_grt 6_final; do \
+	     REPORT_STAGE=\$$stage $(CLOSURE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/report_late.tcl \
+	       RUN_LOG_NAME_STEM=report_\$$stage || exit 1; done" \
+	  $(CLOSURE_STAMPS)/final $(ROOT)/flow/top/report_late.tcl
+
 # the routed closure top without its fill and straps: nodes, spine cells
 # and ports
 top-closure-image: top-closure-eco
@@ -382,7 +302,8 @@ top-closure-image: top-closure-eco
 	  -rd width=300 -rd show="die macro logic flop buffer pin"
 
 .PHONY: top-closure-synth top-closure-floorplan top-closure-place top-closure-cts \
-  top-closure-grt top-closure-route top-closure-final top-closure-eco top-closure-image
+  top-closure-grt top-closure-route top-closure-final top-closure-eco top-closure-late-report \
+  top-closure-image
 
 top-report: top-place
 	$(STAGE) $(TOP_STAMPS)/report \
