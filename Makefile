@@ -271,7 +271,8 @@ top-closure-final: top-closure-route
 	  $(CLOSURE_STAMPS)/route $(TOP_LATE) $(NODE_ECO_RESULTS)/6_final.gds
 
 # the one ECO round on the routed closure variant, as closure_eco, whose
-# results its sign-off takes
+# results its sign-off takes, and then the flavor swaps on the paths that
+# its reroute left under the setup margin (flow/top/closure_swap.tcl)
 CLOSURE_ECO_RESULTS := $(BUILD)/top/results/asap7/deq_top/closure_eco
 CLOSURE_ECO_ORFS = $(call closure_orfs,closure_eco,)
 
@@ -283,6 +284,10 @@ top-closure-eco: top-closure-final
 	   $(CLOSURE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/closure_eco.tcl RUN_LOG_NAME_STEM=eco && \
 	   $(CLOSURE_ECO_ORFS) do-6_report do-gds" \
 	  $(CLOSURE_STAMPS)/final $(ROOT)/flow/top/closure_eco.tcl
+	$(STAGE) $(BUILD)/top/stamps/closure_eco/swap \
+	  "$(CLOSURE_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/closure_swap.tcl RUN_LOG_NAME_STEM=swap && \
+	   $(CLOSURE_ECO_ORFS) do-6_report do-gds" \
+	  $(BUILD)/top/stamps/closure_eco/final $(ROOT)/flow/top/closure_swap.tcl
 
 # the closure top's timing at the tree, global route and the routed
 # database, in mode func (flow/top/report_late.tcl)
