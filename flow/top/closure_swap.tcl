@@ -11,6 +11,8 @@
 # same footprint and pins, so the placement and every wire stay as routed.
 # A swap that leaves a hold path through the cell under the hold margin,
 # with the nodes' clock-to-output taken faster as in the round, is undone.
+# Hold paths still under the margin then get slower twins where setup
+# allows.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -147,12 +149,98 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 set setup_func [worst max]
+puts [format "swap: %d cells to SLVT, %d undone for hold; setup %.2f ps in func" \
+  [llength $swapped] $undone $setup_func]
+
+proc setup_through {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    foreach path_end [find_timing_paths -through $pin -path_delay max -group_path_count 1] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# hold paths under the margin, in every mode: their cells take the next
+# slower flavor (SLVT to LVT, LVT to RVT) where setup through the cell keeps
+# the setup margin in func. The reroute left scan paths of one hold buffer
+# at under a picosecond, and a hold buffer is already RVT, so the
+# launching flop is among the cells.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set_timing_derate -early -cell_delay $node_early_derate [get_cells u_node*]
-puts [format "swap: %d cells to SLVT, %d undone for hold; setup %.2f ps in func, hold %.2f ps in every mode" \
-  [llength $swapped] $undone $setup_func [worst min]]
+puts [format "swap: before, hold %.2f ps in every mode" [worst min]]
+set slowed {}
+set kept 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  if {![llength $ends]} {
+    break
+  }
+  set candidates {}
+  foreach path_end $ends {
+    foreach inst [data_drivers $path_end] {
+      set name [[$inst getMaster] getName]
+      if {[string match ICG* $name] || ![regexp {_ASAP7_75t_(SL|L)$} $name]} {
+        continue
+      }
+      dict set candidates [$inst getName] $inst
+    }
+  }
+  set count 0
+  dict for {inst_name inst} $candidates {
+    set from [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_SL$} $from]} {
+      regsub {_ASAP7_75t_SL$} $from {_ASAP7_75t_L} to
+    } else {
+      regsub {_ASAP7_75t_L$} $from {_ASAP7_75t_R} to
+    }
+    set slower [[ord::get_db] findMaster $to]
+    if {$slower eq "NULL"} {
+      continue
+    }
+    set faster [$inst getMaster]
+    $inst swapMaster $slower
+
+    # setup through the cell in func
+    set_timing_derate -early -cell_delay $early_derate [get_cells u_node*]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+    set setup [setup_through $inst]
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports test_mode]
+    set_timing_derate -early -cell_delay $node_early_derate [get_cells u_node*]
+    if {$setup ne "" && $setup < $setup_margin} {
+      $inst swapMaster $faster
+      incr kept
+      puts [format "swap: %s stays %s, setup through it %.2f ps as %s" $inst_name $from $setup $to]
+      continue
+    }
+    lappend slowed [list $inst_name $from $to]
+    incr count
+    puts [format "swap: %s %s to %s" $inst_name $from $to]
+  }
+  puts [format "swap: hold pass %d, %d path ends under %.1f ps, %d cells slower, hold now %.2f ps" \
+    $pass [llength $ends] $hold_margin $count [worst min]]
+  if {$count == 0} {
+    break
+  }
+}
+set hold_all [worst min]
 set_timing_derate -early -cell_delay $early_derate [get_cells u_node*]
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+puts [format "swap: %d cells to SLVT, %d cells slower, %d kept for setup; setup %.2f ps in func, hold %.2f ps in every mode" \
+  [llength $swapped] [llength $slowed] $kept [worst max] $hold_all]
 
 check_placement -verbose
 orfs_write_db $fill
