@@ -290,11 +290,17 @@ Clock figures
 edge's arrival from the clock port without derates, in mode ``func``, at
 SS and FF, at the eight nodes' ``clk`` pins, at the top's registers of
 ``clk`` and of ``ctl_clk``, and each node's corner and orientation. It
-reads the top's final database and SPEF (``eco4`` by default, or the
-folder given as its first argument) with the nodes' views (the second
-argument). It is a generator of figures, not a pass or fail check, but it
-fails when a session errs, when a session does not reach its last line,
-when a group has no arrival, or when it finds other than eight nodes. On
-``eco4`` with the views ``build/node/abstract`` it gave the integration
-notes' figures again to 0.1 ps; on a missing database it failed at both
-corners.
+also prints the spread of the port registers of ``clk`` (those that a
+signal port reaches through logic, as ``flow/top/port_clock.tcl`` finds
+them) against the mean of sign-off's own clock arrival script, midway
+between early and late, with the five furthest registers. It reads the
+top's final database and SPEF (``closure_eco`` by default, or the folder
+given as its first argument) with the nodes' views (the second argument,
+``build/node/views`` by default). It is a generator of figures, not a pass
+or fail check, but it fails when a session errs, when a session does not
+reach its last line, when a group has no arrival, when it finds other than
+eight nodes or fewer than 100 port registers, or when more than one corner
+is loaded. On ``eco4`` with the views ``build/node/abstract`` it gave the
+integration notes' figures of that top again to 0.1 ps, and on the routed
+closure top of 3cbdcd4 it read the port registers' worst at 74.5 ps where
+sign-off read 74.3 ps; on a missing database it failed at both corners.

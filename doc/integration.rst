@@ -187,14 +187,15 @@ register port are the specification's. The scan ports in ``func`` and every
 port in ``shift`` take 40% of their clock's period.
 
 Budgets count from the mean clock arrival at the top's registers, not from
-the clock port. The top sign-off puts that mean at 675.6 ps (SS) and
-424.7 ps (FF) for ``clk``, and at 171.2 ps and 99.5 ps for ``ctl_clk``. A
+the clock port. The top sign-off puts that mean at 663.7 ps (SS) and
+418.4 ps (FF) for ``clk``, and at 175.6 ps and 102.6 ps for ``ctl_clk``. A
 register outside the block that meets these ports must be clocked at that
 time, or the difference must be taken from its share. The sign-off's mean
 is the reference for the budgets. The mean over all the top's registers
 under `Insertion delay`_ is read by another method and lies about 10 ps
-later. Every register on a port path lies within 45.14 ps of the mean at
-SS, against the specification's 45.2 ps (top sign-off).
+later. Every register on a port path lies within 33.7 ps of the mean at
+SS, against the specification's 45.2 ps (top sign-off), and from -20.4 to
++33.7 ps of it (``make clock-figures``).
 
 Clocks
 ------
@@ -222,10 +223,10 @@ Insertion delay
 
 The table gives the rising edge's arrival from the clock port, with
 propagated clocks and without the derates, at the SS and FF corners. The
-first three rows are read with OpenSTA from the routed top (``eco4``
-database and its flow extraction) with the nodes' slow and fast views;
+first three rows are read with OpenSTA from the routed top (``closure_eco``
+database of commit 777e59f and its flow extraction) with the nodes' slow and fast views;
 ``make clock-figures`` (``scripts/clock_figures.sh``) prints them, and the
-node rows of `Placement`_, and gave these figures again. The fourth row is
+node rows of `Placement`_. The fourth row is
 the minimum and maximum clock tree path of the nodes' views.
 
 .. list-table::
@@ -241,28 +242,28 @@ the minimum and maximum clock tree path of the nodes' views.
      - FF max
    * - ``clk`` at the nodes' ``clk`` pins
      - 8
-     - 388.6
-     - 413.5
-     - 434.8
-     - 263.9
-     - 274.7
-     - 293.3
+     - 379.6
+     - 411.2
+     - 436.6
+     - 252.5
+     - 273.3
+     - 294.8
    * - ``clk`` at the top's registers
      - 7,170
-     - 633.2
-     - 685.8
-     - 775.5
-     - 399.9
-     - 430.5
-     - 495.2
+     - 609.9
+     - 673.6
+     - 775.8
+     - 382.6
+     - 424.0
+     - 490.2
    * - ``ctl_clk`` at the top's registers
      - 95
-     - 169.7
-     - 174.5
-     - 207.3
-     - 98.7
-     - 101.2
-     - 123.1
+     - 157.4
+     - 178.8
+     - 197.9
+     - 93.0
+     - 104.3
+     - 118.8
    * - inside a node, ``clk`` pin to registers
      -
      - 193.2
@@ -272,10 +273,10 @@ the minimum and maximum clock tree path of the nodes' views.
      -
      - 160.8
 
-A node's registers therefore see ``clk`` about 580 to 700 ps after the
-port at SS and about 380 to 450 ps at FF. The arrival at each node's pin is
+A node's registers therefore see ``clk`` about 570 to 700 ps after the
+port at SS and about 370 to 460 ps at FF. The arrival at each node's pin is
 listed under `Placement`_. With the 5% late derate the first row reads
-408.0 to 456.5 ps at SS.
+398.6 to 458.4 ps at SS.
 
 Resets
 ------
@@ -320,7 +321,7 @@ The nodes are fixed by ``flow/top/macros.tcl``. The ring runs down the west
 column from ``u_node0`` to ``u_node3`` and up the east column from
 ``u_node4`` to ``u_node7``. The east column is mirrored (MY), so that every
 node's pins face the spine. Positions are the lower-left corner of each
-node's outline, as in DEF, read from the ``eco4`` database. Arrivals are
+node's outline, as in DEF, read from the ``closure_eco`` database. Arrivals are
 those of `Insertion delay`_.
 
 .. list-table::
@@ -335,42 +336,42 @@ those of `Insertion delay`_.
      - west
      - R0
      - 1.080, 553.152
-     - 430.4 / 275.9
+     - 379.6 / 252.5
    * - ``u_node1``
      - west
      - R0
      - 1.080, 369.408
-     - 434.8 / 279.8
+     - 390.7 / 256.0
    * - ``u_node2``
      - west
      - R0
      - 1.080, 185.664
-     - 405.6 / 263.9
+     - 402.5 / 263.4
    * - ``u_node3``
      - west
      - R0
      - 1.080, 1.920
-     - 388.6 / 266.2
+     - 423.0 / 294.8
    * - ``u_node4``
      - east
      - MY
      - 167.184, 1.920
-     - 418.6 / 293.3
+     - 420.4 / 293.0
    * - ``u_node5``
      - east
      - MY
      - 167.184, 185.664
-     - 393.0 / 264.9
+     - 436.6 / 289.9
    * - ``u_node6``
      - east
      - MY
      - 167.184, 369.408
-     - 420.1 / 274.3
+     - 404.1 / 261.9
    * - ``u_node7``
      - east
      - MY
      - 167.184, 553.152
-     - 416.7 / 279.4
+     - 432.5 / 275.0
 
 Node pins
 ~~~~~~~~~
@@ -468,8 +469,8 @@ adds the two levels' drops from the bumps down to each instance and scales
 the sum to 1.25 x peak power. It reads 1.441% on VDD and 1.769% on VSS
 against the specification's 3%, of which 0.476% is inside the node against
 1.5%, as percentages of the 0.70 V at which the sign-off solves (tables of
-the ``make signoff`` run at commit 0bcd3dd, the top's on its third ECO
-round, which the run from a clean checkout of fa32866 repeated). The IR
+the ``make signoff`` run of release 1.0 at commit 777e59f, equal in these
+figures to those of the earlier runs). The IR
 maps in ``runs/ir/`` (``make ir-maps``) show both levels at 1.25 x peak
 power. These figures are estimates, and they count the fakeram Liberty's
 own power on top of the specification's memory power.
@@ -490,10 +491,10 @@ figures above are taken at this power as 1 x peak.
      - 40.8 mW, 25.4 mW of it in the four macros
      - node sign-off
    * - top, eight nodes included
-     - 331.7 mW
+     - 331.9 mW
      - top sign-off
    * - top, its own cells
-     - 5.0 mW (331.7 mW less 326.7 mW for the nodes)
+     - 5.2 mW (331.9 mW less 326.7 mW for the nodes)
      - top sign-off
 
 The macro figure adds the specification's SRAM power (13 mW a node) to the
@@ -535,7 +536,7 @@ Chain n (0 to 7) runs from ``scan_in[n]`` through chain n of ``u_node0`` to
 ``scan_out[n]``. Chain 8 holds the top's ``ctl_clk`` flops. The four flops
 of the reset synchronizers have no scan twin and lie outside every chain.
 Lengths and polarity are those traced by ``make check-scan-shift`` on the
-``eco4`` netlists.
+final netlists of release 1.0 (the top's ``closure_eco``).
 
 .. list-table::
    :header-rows: 1
@@ -629,26 +630,25 @@ Sources
      - run
    * - node sign-off
      - ``signoff run signoff/deq_node.toml`` on the node's ``eco`` variant,
-       SIGNOFF PASS at commit fb4495d and again in the clean-checkout run,
-       with equal figures
+       SIGNOFF PASS in the ``make signoff`` run of release 1.0, with the
+       figures of every run since commit fb4495d
    * - top sign-off
-     - ``signoff run signoff/deq_top.toml`` on the top's ``eco4`` variant,
-       recorded at commit 428728e, with the same figures in the
-       clean-checkout run
-   * - clean-checkout run
-     - ``make signoff`` from a clean checkout of commit fa32866, recorded
-       at commit 835606d, whose top database and node views equal by
-       SHA-256 those queried here
+     - ``signoff run signoff/deq_top.toml`` on the top's ``closure_eco``
+       variant in the same run, SIGNOFF OPEN with the mutants alone open
+   * - release 1.0 run
+     - ``make signoff`` at commit 777e59f (:doc:`release`)
    * - database query
-     - OpenROAD and OpenSTA on ``eco4/6_final.odb`` with its
+     - OpenROAD and OpenSTA on ``closure_eco/6_final.odb`` with its
        ``6_final.spef``, the kit's SS and FF libraries and the node's
-       views, for the port and node positions, the insertion delays and
-       the use of M7 over the nodes
+       views (``make clock-figures``), for the node positions and the
+       insertion delays; the port positions and the use of M7 over the
+       nodes were read on the old flow's ``eco4`` database, whose pins and
+       grid come from the same scripts
    * - ``make check-scan-shift``
-     - on the ``eco4`` netlists of both levels, as in the clean-checkout run
+     - on the final netlists of both levels in the release 1.0 run
 
 The mean clock arrivals of `Port budgets`_ come from the figures of the top
-sign-off at commit 428728e, and the feed point count of `Supply over the
-nodes`_ from the node's feed point table of commit cdcfd14. Layouts and records of these
-runs are in the run records (First full pass to GDS, sections Fourth top
-ECO round and ``make signoff`` from a clean checkout).
+sign-off of release 1.0, and the feed point count of `Supply over the
+nodes`_ from the node's feed point table of commit cdcfd14. The records of
+these runs are in the run records (Top flow on the node's new views,
+section Release 1.0).

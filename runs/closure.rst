@@ -491,6 +491,232 @@ stay the sign-off default (``make signoff``, ``signoff/deq_top.toml``
 ``[vars]``) and are kept; release 1.0 is not made.
 
 
+The third version: moves judged from the mean, and flavor swaps
+----------------------------------------------------------------
+
+Commit f5b5d49 changed ``port_clock_rehook`` at the two defects above.
+Only a port register more than 25 ps from the mean of every register's
+arrival moves, onto a leaf of its own branch whose registers' mean is
+within 25 ps of that mean. The far sinks' own leaves (``clkleaf_*``) take
+no register, no leaf takes more than four, and a move that does not bring
+the register 5 ps nearer the mean once the leaf is loaded is undone. The
+earlier version had also hung 30 registers that sat within 11 ps of the
+mean on one leaf, ``clknet_leaf_16_clk_regs``, whose clock pins then had
+the design's worst slew (59.9 ps against 60 ps at TT).
+
+``scripts/clock_figures.sh`` now also prints the port registers' spread
+against the mean of sign-off's own clock arrival script. On the routed
+top of 3cbdcd4 it read 74.5 ps at SS for ``u_load/tlast_error`` (sign-off
+74.3 ps), and the other 390 port registers lay from -17.6 to +32.8 ps.
+
+The flow ran again from the tree stage in the clone of 3cbdcd4's clean
+build, whose earlier stages were up to date by their inputs' hashes. At
+the tree stage the step moved two registers, delayed one and left four
+more than 25 ps from the mean with no leaf nearer it (the estimate
+output's ``out_valid``, ``block_done`` and ``unit_done`` at +34.6 ps on
+one far-sink leaf, and ``u_stage7/skid_data[56]`` at +28.9 ps); the port
+registers then lay from -12.1 to +34.8 ps of the mean (placement
+estimate). Global route had no overflow (14.5% usage). Detailed route took
+35.5 min (32.5 GB) and ended with no violation, and the ECO round found
+4 pins over the 320 ps transition limit before it and none after
+(271.5 ps worst), with 475 long nets buffered halfway and 2,567 nets
+changed.
+
+.. list-table:: Port registers of clk against the mean at SS, routed top
+   :header-rows: 1
+
+   * - top
+     - mean
+     - spread
+     - worst
+   * - 3cbdcd4
+     - 662.5 ps
+     - -17.6 to +74.5 ps
+     - ``u_load/tlast_error``, three over 45.21 ps
+   * - f5b5d49
+     - 663.2 ps
+     - -20.4 to +33.7 ps
+     - ``u_load/g_row[0].feed_node[2]``, 11.5 ps inside the limit
+
+At FF the spread was -14.3 to +31.2 ps. The clock check of sign-off
+passed on this top, and the run then stopped on setup: -18.9 ps at SS from
+``u_reset/row_line[3][3]`` into the enable of ``u_stage4``'s skid clock
+gate, and four more such paths into the output and skid gates of
+``u_stage3`` to ``u_stage5``, 78.3 ps in all. The ECO round's setup
+repair had taken its worst path (into ``u_stage5``'s skid gate) from
+-4.5 ps to above its 10 ps margin; its own timing then read the worst
+setup at -7.4 ps once the changes were legalized and routed globally, and
+at -18.86 ps after detailed routing and extraction, equal to sign-off. The row line's last
+register is clocked at 730.6 ps at SS, an inverter, six buffers and a
+NAND2 carry its level 518 ps to the gate's enable, and the gate's clock
+arrives 226 ps before the register's. The run of 3cbdcd4 had met the same
+kind of path, into ``u_stage5``'s output gate, by 0.8 ps.
+
+``flow/top/closure_swap.tcl`` (commit 341fbe8, extended to hold in
+777e59f) runs after the round, in the same make target, on the round's
+routed database and extraction. Cells on functional setup paths under
+10 ps take their SLVT twin, and cells on hold paths under 5 ps in every
+mode take the next slower flavor where setup through them keeps 10 ps.
+Each twin has the footprint and pins of the original, so placement and
+wiring stay as routed and no net is routed again. A swap that breaks the
+other margin is undone.
+
+.. list-table:: The flavor swaps on the routed closure top (step's own timing)
+   :header-rows: 1
+
+   * - step
+     - cells
+     - setup in func
+     - hold in every mode
+   * - after the round
+     - 
+     - -18.86 ps
+     - +0.89 ps
+   * - setup swaps (LVT or RVT to SLVT)
+     - 9: the row line's register, its inverter, five buffers and the
+       output gate's NAND2 and feed buffer of ``u_stage3``
+     - +11.79 ps
+     - +0.89 ps
+   * - hold swaps (LVT to RVT)
+     - 2: ``u_bridge/g_row[1].feed_wdata[27]`` (the launching flop of a
+       scan path with one hold buffer) and an AO21 in ``u_stage2``
+     - +11.79 ps
+     - +6.27 ps
+
+The step's hold figure carries the nodes' extra 4% early derate of the
+round. Sign-off of the swapped top read setup +6.8 ps at SS (from
+``s_axis_load_tuser[1]`` into the load's ready register, then
+``m_axis_est_tready`` into the estimate output's clock gate at +9.2 ps)
+and hold +6.3 ps at FF (``u_bridge/core_wdata[6]`` to
+``u_bridge/scratch[6]``). The top at 341fbe8, with the setup swaps only,
+had read hold +0.9 ps at FF on the scan path above before its run was
+stopped for the hold swaps.
+
+Release 1.0
+-----------
+
+``make signoff`` ran at commit 777e59f in the same clone, with
+``SIGNOFF_CORES=8`` and the top's release run beside it. Every stage of
+both levels was up to date by its inputs' hashes, the top's tree stage to
+the flavor swaps having been built in the runs above from commit f5b5d49
+on (the node's stages and the top's to placement in the clean clone of
+3cbdcd4, whose inputs for them are unchanged).
+
+.. list-table:: ``make signoff`` at 777e59f
+   :header-rows: 1
+
+   * - step
+     - result
+   * - node sign-off
+     - SIGNOFF PASS, 28 checks
+   * - top sign-off (``closure_eco``)
+     - SIGNOFF OPEN: 28 checks pass, mutants alone open (25 of 30 against
+       26); setup +6.8 ps at SS, hold +6.3 ps at FF, clock-pin slew
+       57.1 ps at TT, port register skew 33.7 ps at SS, IR 1.076% (VSS),
+       331.9 mW; DRC (0 violations in 437 of 2,184 windows), LVS and
+       routing pass
+   * - bump-to-instance drop at 1.25x peak
+     - PASS: VDD 1.441%, VSS 1.769% against 3%; node 0.476% against 1.5%
+   * - IR maps
+     - PASS, the six pictures of ``runs/ir/``
+   * - floorplan of the node and the top, SLVT share, hops, reset from
+       unknown state
+     - PASS (top SLVT 256 of 35,558 cells, 0.7%; 7 hops within 220.49 um;
+       9 chains, 896 flops of the top on each of chains 0 to 7)
+   * - scan shift of both final netlists
+     - PASS, node 8 chains, top 9 chains (top 535 s)
+   * - flat timing
+     - PASS: func setup +7.0 ps at SS, hold +3.8 ps at FF; shift setup
+       +146.9 ps, hold +6.4 ps at FF
+   * - hand-off
+     - PASS: 23 files built from ``closure_eco`` and checked
+
+``make signoff`` took 1 h 46 min (04:28 to 06:14 UTC) with every layout
+stage up to date, and exited with status 0.
+
+``signoff run signoff/deq_top.toml --release -j 6 --out
+build/release_run/deq_top`` on the same databases ended with SIGNOFF FAIL after 59 minutes: 29 checks pass, the record and DRC among them, and the mutants fail, 25 of 30 caught, 83.3% against the release bar of 85%, the item of the pending row, which a release run does not accept as open. The node's
+release run (``--release -j 4``) at commit f5b5d49, whose node inputs
+equal those of 777e59f, ended with SIGNOFF PASS (29 checks) in 32
+minutes.
+
+A first release run of the top at 777e59f, started before ``make
+signoff`` had recorded the new figures, failed the check ``record`` on
+setup (6.8 ps against the 24.9 ps recorded for the old flow's fourth
+round, with 18.1 ps allowed) besides the mutants; the run above started
+after the ``make signoff`` top run had written ``runs/signoff.csv``.
+
+``scripts/view_agreement.sh --out build/view_agreement/closure_eco_777e59f
+--jobs 3`` compared the nodes' views with flat timing on this top in both
+modes at SS and FF (9 minutes). The largest differences, where the views
+read better than flat timing, were:
+
+.. list-table:: Views against flat timing on the release top (ps)
+   :header-rows: 1
+
+   * - pins
+     - check
+     - worst difference
+     - class, corner
+   * - node inputs
+     - setup
+     - 1.8
+     - ``cin_data`` at SS (``scan_in`` in ``shift``)
+   * - node inputs
+     - hold
+     - 4.0
+     - ``cout_ready`` at FF, both modes
+   * - node outputs
+     - setup
+     - 43.2
+     - ``cin_ready`` at FF into ``u_stage3``'s output clock gate, both
+       modes
+   * - node outputs
+     - hold
+     - 19.9 (``func``), 19.3 (``shift``)
+     - ``rpwr_sum`` and ``cout_valid`` at SS
+
+These match the run on the top of 3cbdcd4 within 3 ps. The outputs' excess
+is covered by the flat timing of ``make signoff``.
+
+Runtimes on this machine, from the logs: the tree stage 3.6 min, global
+route 8.6 min, detailed route 35.5 min (32.5 GB), the final stage about
+6 min, the ECO round about 40 min and the flavor swaps with their report
+and GDS about 9 min.
+
+.. list-table:: Top before and after the closure flow (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - old flow, ``eco4`` (fa32866)
+     - closure flow, ``closure_eco`` (777e59f)
+   * - ECO work after routing
+     - four rounds, 485 nets buffered halfway in the second and third
+     - one round (475 long nets buffered halfway, 2,567 nets changed) and
+       11 flavor swaps
+   * - setup at SS
+     - +24.9 ps
+     - +6.8 ps
+   * - hold at FF
+     - +5.6 ps
+     - +6.3 ps
+   * - clock-pin slew at TT
+     - 55.5 ps
+     - 57.1 ps
+   * - port register skew at SS
+     - 45.14 ps
+     - 33.7 ps
+   * - flat timing, func setup SS and hold FF
+     - +20.3 ps, +2.6 ps
+     - +7.0 ps, +3.8 ps
+   * - power
+     - 331.7 mW
+     - 331.9 mW
+   * - placed cells of the top
+     - 35,192
+     - 35,558
+
+
 Paths that set hold
 -------------------
 
@@ -529,6 +755,14 @@ reports and from a flat run of ``scripts/flat_timing.sh``:
      - launch 121.7 ps through the ``u_beat_gate`` clock gate, capture
        177.5 ps through a delay buffer and the memory's own leaf buffer
      - as above
+
+On the closure top of release 1.0 (commit 777e59f), hold at FF passed by
+6.3 ps in the top's sign-off on ``u_bridge/core_wdata[6]`` to
+``u_bridge/scratch[6]``, a path between two top flops that touches no
+memory, after the flavor swaps had taken a scan path from +0.9 ps to above
+the step's 5 ps margin. Flat timing read +3.8 ps, on the same path into
+``wd_in[7]`` of ``u_residual_mem/u_rs1``, here in ``u_node2``, and the
+node's own sign-off +3.5 ps on it as before.
 
 Two of the three margins therefore rest on the fakeram's hold time, which
 is an estimate. A real memory's hold time at FF may be shorter or longer

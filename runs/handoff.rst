@@ -1,6 +1,14 @@
 Hand-off views
 ==============
 
+In the ``make signoff`` run of release 1.0 at commit 777e59f, ``make
+handoff`` built the same 23 files from the node's ``eco`` and the top's
+``closure_eco`` databases with the sign-off's parasitics of that run, and
+every check of the built files passed (``handoff_check: PASS`` for both
+levels' views and both modes' constraints). The record below is that of
+its first run, on the old flow's ``eco4`` top; the node's files and sizes
+are unchanged since, and the top's differ in size.
+
 ``make handoff`` (``flow/handoff.mk``, ``scripts/handoff.sh``) ran on the
 node's ``eco`` and the top's ``eco4`` databases with the flow of commit
 80a9fa1, as ``make handoff HANDOFF_TOP_SIGNOFF=build/scratch/top_eco4``.

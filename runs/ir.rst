@@ -133,8 +133,11 @@ solved at the slow corner. Read against 0.63 V, the same drops would be
 Maps
 ----
 
-``make ir-maps`` (``scripts/ir_maps.py``) drew the maps below from the same
-tables. They were checked by eye only.
+``make ir-maps`` (``scripts/ir_maps.py``) drew the maps below. The
+committed pictures come from the ``make signoff`` run of release 1.0 at
+commit 777e59f, on the closure flow's top, whose tables gave the same sums
+as above (VDD 1.441%, VSS 1.769%, node 0.476% and 0.423%). They were
+checked by eye only.
 
 .. list-table::
    :header-rows: 1
@@ -142,9 +145,9 @@ tables. They were checked by eye only.
    * - map
      - worst
    * - ``runs/ir/top_vdd.png``
-     - 0.965% at ``u_node6``
+     - 0.964% at ``u_node6``
    * - ``runs/ir/top_vss.png``
-     - 1.345% at ``u_node6``
+     - 1.346% at ``u_node6``
    * - ``runs/ir/node_vdd_r0.png``, ``runs/ir/node_vdd_my.png`` (mirror)
      - 0.476% at ``u_residual_mem/u_rs0/u_macro``
    * - ``runs/ir/node_vss_r0.png``, ``runs/ir/node_vss_my.png`` (mirror)

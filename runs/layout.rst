@@ -8,6 +8,11 @@ fakeram's abstract, typical-only timing model, so every figure that touches
 a memory is an estimate. Sign-off figures come from ``signoff run`` on the
 final databases, the rest from the flow's logs.
 
+The top's tree, routing and ECO stages of this record (``make top-cts`` to
+``make top-eco4``, ``flow/top/eco.tcl`` to ``eco4.tcl``) were removed in
+commit a55a164, once the closure flow (:doc:`closure`) took their place.
+They are kept in the history and build from commit f5b5d49 or earlier.
+
 Node
 ----
 
@@ -400,7 +405,9 @@ variants' databases named on the command line for the floorplan, SLVT and
 hop checks. ``check-reset-x`` works on the RTL and did not run again.
 
 The top picture of that time showed the second pass before the ECO;
-``runs/top_final.png`` now shows the rebuild after its second ECO round.
+the picture of the ECO rounds that followed was removed with the rounds,
+and ``runs/top_closure.png`` shows the top of the closure flow
+(:doc:`closure`).
 
 The three hold misses appeared after the full reroute. The ECO's own
 timing, on the flow's parasitics with the new nets unannotated, had left

@@ -222,6 +222,24 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 5,153
+   * - top, closure flow of commit f5b5d49, port clock moves judged from the mean (``closure_eco``)
+     - top
+     - GDS, sign-off stopped after slack and clocks: port register skew 33.7 ps passes, setup fails (:doc:`closure`)
+     - -18.9
+     - -78.3
+     - not read
+     - 0
+     - not run
+     - not read
+   * - top, release 1.0: closure flow with flavor swaps, commit 777e59f (``closure_eco``), ``make signoff`` and ``--release``
+     - top
+     - GDS, full sign-off, SIGNOFF OPEN (28 pass, mutants open); own checks and hand-off pass (:doc:`closure`)
+     - +6.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 5,160
    * - hand-off views of the node's ``eco`` and the top's ``eco4`` (``make handoff``)
      - both
      - hand-off built and every check passed (:doc:`handoff`)

@@ -14,17 +14,17 @@ deq_node,synth_cells,45102
 deq_node,timed_endpoints,15460
 deq_node,wire_length_um,203859
 deq_top,bench_subcarrier_cycles,128
-deq_top,cell_area_um2,5101.21
+deq_top,cell_area_um2,5160.24
 deq_top,core_area_um2,210810
 deq_top,die_area_um2,213125
 deq_top,excepted_endpoints,352
 deq_top,exceptions,10
-deq_top,hold_slack_ns,0.005564
+deq_top,hold_slack_ns,0.006266
 deq_top,max_delays_ns,0.9042
 deq_top,period_ns,0.9042
-deq_top,power_mw,331.708
-deq_top,setup_slack_ns,0.024909
+deq_top,power_mw,331.898
+deq_top,setup_slack_ns,0.006824
 deq_top,subcarriers_per_us,8.64
 deq_top,synth_cells,23591
 deq_top,timed_endpoints,36074
-deq_top,wire_length_um,764455
+deq_top,wire_length_um,765109
