@@ -1,8 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Laxfield-DEQ is the commit that adds this note, tagged
-``v1.0``. Its figures come from the build of commit 777e59f, whose design,
+Release 1.0 of Laxfield-DEQ is the commit tagged ``v1.0``. Its figures come from the build of commit 777e59f, whose design,
 constraints and flow it shares. The commits after 777e59f change records
 and documents only.
 
@@ -54,8 +53,8 @@ the same databases.
      - ``--release``
    * - node
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 29 checks (run at commit f5b5d49; no node input
-       changed up to 777e59f)
+     - SIGNOFF PASS, 29 checks (run on commit dcef9a0, which differs from
+       the release in these records only, and before at f5b5d49)
    * - top
      - SIGNOFF OPEN, 28 checks pass, mutants open
      - SIGNOFF FAIL: 29 checks pass, mutants fail (83.3% against 85%)

@@ -636,9 +636,10 @@ stage up to date, and exited with status 0.
 
 ``signoff run signoff/deq_top.toml --release -j 6 --out
 build/release_run/deq_top`` on the same databases ended with SIGNOFF FAIL after 59 minutes: 29 checks pass, the record and DRC among them, and the mutants fail, 25 of 30 caught, 83.3% against the release bar of 85%, the item of the pending row, which a release run does not accept as open. The node's
-release run (``--release -j 4``) at commit f5b5d49, whose node inputs
-equal those of 777e59f, ended with SIGNOFF PASS (29 checks) in 32
-minutes.
+release run ended with SIGNOFF PASS (29 checks) at commit f5b5d49, whose
+node inputs equal those of 777e59f (``--release -j 4``, 32 minutes), and
+again on commit dcef9a0, the records of this release, in the same clone
+(``--release -j 14 --out build/release_run/deq_node_v1``, 13 minutes).
 
 A first release run of the top at 777e59f, started before ``make
 signoff`` had recorded the new figures, failed the check ``record`` on
