@@ -231,6 +231,15 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - not run
      - not read
+   * - top, closure flow with the setup flavor swaps only, commit 341fbe8 (``closure_eco``), ``--release`` stopped after slack and clocks
+     - top
+     - GDS, slack, clocks, electrical and the early checks pass; hold +0.9 ps at FF on a scan path led to the hold swaps (:doc:`closure`)
+     - +6.8
+     - 0
+     - +0.9
+     - 0
+     - not run
+     - not read
    * - top, release 1.0: closure flow with flavor swaps, commit 777e59f (``closure_eco``), ``make signoff`` and ``--release``
      - top
      - GDS, full sign-off, SIGNOFF OPEN (28 pass, mutants open); own checks and hand-off pass (:doc:`closure`)
