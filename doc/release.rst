@@ -37,13 +37,18 @@ Contents
 Sign-off
 --------
 
-``make signoff`` ran on commit 777e59f in a clone whose ``build/`` held
-the clean-clone build of commit 3cbdcd4. Every stage whose inputs had
-changed since was built again, by the hash of its inputs' contents: the
-top from its clock tree stage on, with the ECO round and the flavor swaps.
-The node's stages, whose inputs are unchanged since 3cbdcd4, were taken as
-built. The release runs ``signoff run signoff/NAME.toml --release`` ran on
-the same databases.
+``make signoff`` ran from a clean checkout of commit 1b5effd, which
+differs from the tagged commit in these records only, with an empty
+``build/``, and built both levels
+from synthesis to GDS: the node with its ECO stage and views, the top's
+closure flow with its ECO round and flavor swaps. The final databases and
+netlists of both levels are byte for byte those of the build of commit
+777e59f, and every figure below equals it. The release runs ``signoff
+run signoff/NAME.toml --release`` ran in the same checkout on the same
+databases. Before it, ``make signoff`` had run on commit 777e59f in a
+clone whose ``build/`` held an older clean build, rebuilding by the hash of
+their inputs' contents the stages whose inputs had changed; its results
+were the same.
 
 .. list-table::
    :header-rows: 1
@@ -53,14 +58,15 @@ the same databases.
      - ``--release``
    * - node
      - SIGNOFF PASS, 28 checks
-     - SIGNOFF PASS, 29 checks (run on commit dcef9a0, which differs from
-       the release in these records only, and before at f5b5d49)
+     - SIGNOFF PASS, 29 checks
    * - top
      - SIGNOFF OPEN, 28 checks pass, mutants open
-     - SIGNOFF FAIL: 29 checks pass, mutants fail (83.3% against 85%)
+     - SIGNOFF FAIL: mutants fail (83.3% against 85%); every other check
+       passes over two runs (the first's ``routing`` check was killed for
+       memory beside ``make signoff`` and passed in the second)
 
 CI (``bash .ci/run``) passed from a clean clone of commit 777e59f, 9 of 9
-steps. The own checks of ``make signoff`` all passed: the
+steps, and on the landing of commit 1b5effd. The own checks of ``make signoff`` all passed: the
 bump-to-instance drop, the IR maps, floorplan, SLVT share, hops, reset from an unknown state, scan
 shift, flat timing across the hierarchy and the hand-off. The figures are
 in the README's table of targets and in :doc:`../runs/closure`.

@@ -769,3 +769,74 @@ Two of the three margins therefore rest on the fakeram's hold time, which
 is an estimate. A real memory's hold time at FF may be shorter or longer
 than 50 ps by more than the margin, so the node's hold into the memories'
 data pins must be timed again with the real macro's views.
+
+
+Release 1.0 from a clean checkout
+---------------------------------
+
+``make signoff SIGNOFF_CORES=8`` ran from a fresh clone of commit 1b5effd,
+whose design, constraints and flow are those of 777e59f, with ``build/``
+linked to an empty folder. It started at 07:21 UTC and built both levels
+from synthesis: the node to its ECO stage and views (07:21 to 08:08), the
+top's closure flow from synthesis to the flavor swaps (08:08 to about
+10:04; detailed route 08:36 to 09:05), then the sign-off of both levels
+and the own checks. It ended at 11:44 UTC with status 0, after 4 h 23 min.
+
+The final databases and netlists of both levels (the node's ``eco``
+``6_final.odb`` and ``6_final.v``, the top's ``closure_eco``
+``6_final.odb``, ``6_final.v`` and ``swap.sha256``) have the same SHA-256
+as those of the build of 777e59f that gave the release's figures; the
+GDS files differ in their time stamps. Every figure of the sign-off runs
+equals that build's, and ``runs/signoff.csv`` and the IR maps were written
+again unchanged. The hand-off's 23 files have the sizes of that build's;
+the SPEF files differ only in their ``*DATE`` line, the top's SDC files
+are equal, and the node's two SDC files hold the same lines, but
+``write_sdc`` put three memory derate lines in another order, so their
+SHA-256 in the manifest changes from run to run although their content
+does not.
+
+.. list-table:: ``make signoff`` from a clean checkout of 1b5effd
+   :header-rows: 1
+
+   * - step
+     - result
+   * - node sign-off
+     - SIGNOFF PASS, 28 checks; setup +11.2 ps, hold +3.5 ps, 40.837 mW
+   * - top sign-off (``closure_eco``)
+     - SIGNOFF OPEN: 28 checks pass, mutants alone open (25 of 30 against
+       26); setup +6.8 ps at SS, hold +6.3 ps at FF, 331.9 mW
+   * - own checks
+     - every one passed, with the figures of 777e59f: bump-to-instance drop
+       VDD 1.441%, VSS 1.769% against 3%, node 0.476% against 1.5%; the six
+       IR maps, unchanged; flat timing func setup +7.0 ps at SS, hold
+       +3.8 ps at FF, shift +146.9 ps and +6.4 ps; scan shift node 8
+       chains, top 9 (585 s); top SLVT 256 of 35,558 cells; 7 hops within
+       220.49 um; reset from unknown state; hand-off, 23 files
+
+The release runs ran in the same checkout on the same databases, each with
+its own ``--out``:
+
+* ``signoff run signoff/deq_node.toml --release -j 4 --out
+  build/release_run/deq_node``, started once the node's views were built
+  (08:08 to 08:35, beside the top's flow): SIGNOFF PASS, 29 checks;
+* ``signoff run signoff/deq_top.toml --release -j 6 --out
+  build/release_run/deq_top``, started once ``make signoff`` had finished
+  the node's sign-off (10:19 to 11:27, beside the top's sign-off): SIGNOFF
+  FAIL, 28 checks pass (the record, 17 of 17 figures, and DRC among them),
+  the mutants fail as before (25 of 30, 83.3% against 85%), and the check
+  ``routing`` could not run: the kernel killed one of its OpenROAD tiles
+  for want of memory (11 GB resident) while ``make signoff``'s own top
+  sign-off ran beside it, and a check that cannot run fails;
+* the same command again with ``--out build/release_run/deq_top_2``,
+  alone on the machine from 11:44: ``routing`` passed (6 of 6) and the
+  mutants failed as before (25 of 30). Its last check, DRC, was still running when this record was written; it passed in the first run on the same GDS.
+
+The node's views were read once more against a trap of OpenSTA's model
+writer, which gives a fast view the slow corner's clock-to-output when
+several corners are loaded in one session. ``flow/node/views.sh`` writes
+each corner in a session of its own, and the views of this build give the
+clock-to-output of ``reg_rdata[21]`` at the smallest load as 330.4 ps
+(slow), 242.0 ps (typical) and 183.2 ps (fast). The views are also written
+without the ports' driving cell (``constraints/deq_node.sdc`` leaves
+``set_driving_cell`` out under ``DEQ_ABSTRACT``), which the model would
+otherwise count into every arc.

@@ -9,6 +9,14 @@ levels' views and both modes' constraints). The record below is that of
 its first run, on the old flow's ``eco4`` top; the node's files and sizes
 are unchanged since, and the top's differ in size.
 
+From a clean checkout of commit 1b5effd, ``make signoff`` built the 23
+files again, and every check passed. Against the build of 777e59f every
+file has the same size; the GDS and SPEF files differ in their time
+stamps alone, and the node's two SDC files hold the same lines with three
+memory derate lines in another order, as ``write_sdc`` left them. The
+manifest's SHA-256 of those files therefore changes from run to run
+(:doc:`closure`, section "Release 1.0 from a clean checkout").
+
 ``make handoff`` (``flow/handoff.mk``, ``scripts/handoff.sh``) ran on the
 node's ``eco`` and the top's ``eco4`` databases with the flow of commit
 80a9fa1, as ``make handoff HANDOFF_TOP_SIGNOFF=build/scratch/top_eco4``.

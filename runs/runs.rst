@@ -249,6 +249,24 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 5,160
+   * - node, release 1.0, ``make signoff`` and ``--release`` from a clean checkout of 1b5effd
+     - node
+     - GDS, full sign-off, SIGNOFF PASS (28 checks; 29 with ``--release``); databases equal to those of 777e59f
+     - +11.2
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,992
+   * - top, release 1.0, ``make signoff`` and ``--release`` from a clean checkout of 1b5effd (``closure_eco``)
+     - top
+     - GDS, full sign-off, SIGNOFF OPEN (28 pass, mutants open); own checks and hand-off pass; ``--release`` fails on the mutants alone once ``routing``, killed for memory in the first run, was run again (:doc:`closure`)
+     - +6.8
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 5,160
    * - hand-off views of the node's ``eco`` and the top's ``eco4`` (``make handoff``)
      - both
      - hand-off built and every check passed (:doc:`handoff`)

@@ -18,9 +18,10 @@ and logic (grey), and the ports along the north edge (red).
 ## Status
 
 Release 1.0 is the commit tagged `v1.0`, with figures from commit
-777e59f. The node is signed off: `signoff run signoff/deq_node.toml` ended with
+777e59f, reproduced exactly by `make signoff` from a clean checkout of
+1b5effd. The node is signed off: `signoff run signoff/deq_node.toml` ended with
 SIGNOFF PASS in `make signoff` (28 checks) and with `--release` (29
-checks). The top is not: in `make signoff` it reads SIGNOFF OPEN, with
+checks), both from the clean checkout. The top is not: in `make signoff` it reads SIGNOFF OPEN, with
 every check passing but the mutants (25 of 30 caught against 26,
 `signoff/pending`), and its `--release` run, which accepts no open item,
 ends with SIGNOFF FAIL on that same item. Every own check passes on these
@@ -46,11 +47,6 @@ Open items:
   43.2 ps in setup and 19.9 ps in hold against flat timing, which
   `make signoff` runs as well and which passes; the inputs agree within
   4.0 ps ([runs/closure.rst](runs/closure.rst)).
-* **The release's `make signoff` did not start from an empty `build/`.**
-  It ran in a clone that held the build of a clean clone of commit
-  3cbdcd4, and rebuilt every stage whose inputs had changed by their
-  contents' hashes (the top from its clock tree on). A run from an empty
-  `build/` at 777e59f has not been made.
 * Every timing and power figure rests on the fakeram's abstract,
   typical-only model, so all of them are estimates, and the power and drop
   figures count the fakeram Liberty's own power on top of the
@@ -62,7 +58,8 @@ Unless the row says otherwise, node figures come from `signoff run
 signoff/deq_node.toml --record` and top figures from `signoff run
 signoff/deq_top.toml --record` on the closure flow's `closure_eco`, both
 in the `make signoff` run of release 1.0 at commit 777e59f
-([runs/closure.rst](runs/closure.rst), section "Release 1.0"). The node's
+([runs/closure.rst](runs/closure.rst), section "Release 1.0"), and
+equal in the run from a clean checkout of 1b5effd. The node's
 figures equal those of every run since commit fa32866.
 
 | target | limit | measured | run | state |
@@ -169,14 +166,17 @@ count; `NUM_CORES` on make's command line overrides them all. Every
 stage's stamp holds the hash of its command and of its inputs' contents,
 so a stage runs again when its inputs change.
 
-For release 1.0, `make signoff` ran at commit 777e59f in a clone whose
-`build/` held the build of a clean clone of commit 3cbdcd4: the top's
-stages from the clock tree on ran again, the others were up to date by
-their inputs' hashes ([runs/closure.rst](runs/closure.rst), section
-"Release 1.0"). It took 1 h 46 min and exited with status 0: node SIGNOFF PASS, top SIGNOFF OPEN with the mutants alone open, and every own check passed. The last run of `make signoff` from an
-empty `build/` was that of 3cbdcd4 (3 h 39 min with the node's stages
-already built); the one before, from a clean checkout of fa32866, took
-5 h 13 min on 15 cores.
+For release 1.0, `make signoff` ran from a clean checkout of commit
+1b5effd (the release's design, constraints and flow) with an empty
+`build/` and SIGNOFF_CORES=8. It took 4 h 23 min and exited with status
+0: node SIGNOFF PASS, top SIGNOFF OPEN with the mutants alone open, and
+every own check passed. Its final databases and netlists are byte for
+byte those of the build of commit 777e59f, so every figure in the table
+above holds for both ([runs/closure.rst](runs/closure.rst), section
+"Release 1.0 from a clean checkout"). Run one top sign-off at a time on
+a 47 GB machine: a release run of the top beside `make signoff`'s own top
+sign-off ran out of memory there (a tile of the routing check was killed
+at 11 GB) and was run again alone.
 `make ir-trial` estimates the top's static drop for the committed grid before
 the top is built (`scripts/ir_grid_trial.tcl`).
 
