@@ -61,9 +61,9 @@ were the same.
      - SIGNOFF PASS, 29 checks
    * - top
      - SIGNOFF OPEN, 28 checks pass, mutants open
-     - SIGNOFF FAIL: mutants fail (83.3% against 85%); every other check
-       passes over two runs (the first's ``routing`` check was killed for
-       memory beside ``make signoff`` and passed in the second)
+     - SIGNOFF FAIL: 29 checks pass, mutants fail (83.3% against 85%),
+       in a run alone; a first run beside ``make signoff`` lost its
+       ``routing`` check to a lack of memory
 
 CI (``bash .ci/run``) passed from a clean clone of commit 777e59f, 9 of 9
 steps, and on the landing of commit 1b5effd. The own checks of ``make signoff`` all passed: the

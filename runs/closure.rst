@@ -828,8 +828,11 @@ its own ``--out``:
   for want of memory (11 GB resident) while ``make signoff``'s own top
   sign-off ran beside it, and a check that cannot run fails;
 * the same command again with ``--out build/release_run/deq_top_2``,
-  alone on the machine from 11:44: ``routing`` passed (6 of 6) and the
-  mutants failed as before (25 of 30). Its last check, DRC, was still running when this record was written; it passed in the first run on the same GDS.
+  alone on the machine (11:44 to 12:50): SIGNOFF FAIL, 29 checks pass,
+  ``routing`` (6 of 6), DRC (0 violations in 437 of 2,184 windows) and the
+  record (17 of 17) among them, and the mutants fail alone, as before
+  (25 of 30, 83.3% against 85%), the result of the release run of
+  777e59f.
 
 The node's views were read once more against a trap of OpenSTA's model
 writer, which gives a fast view the slow corner's clock-to-output when

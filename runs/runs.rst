@@ -260,7 +260,7 @@ for the bench, coverage and mutants, :doc:`function`.
      - 5,992
    * - top, release 1.0, ``make signoff`` and ``--release`` from a clean checkout of 1b5effd (``closure_eco``)
      - top
-     - GDS, full sign-off, SIGNOFF OPEN (28 pass, mutants open); own checks and hand-off pass; ``--release`` fails on the mutants alone once ``routing``, killed for memory in the first run, was run again (:doc:`closure`)
+     - GDS, full sign-off, SIGNOFF OPEN (28 pass, mutants open); own checks and hand-off pass; ``--release`` alone: 29 pass, fails on the mutants alone (:doc:`closure`)
      - +6.8
      - 0
      - +6.3
