@@ -89,6 +89,7 @@ figures equal those of every run since commit fa32866.
 | flat timing across the hierarchy | met | func SS setup +7.0 ps, shift +146.9 ps; hold func FF +3.8 ps, shift FF +6.4 ps | `make check-flat-timing`, 777e59f | met |
 | node views against flat timing | none | inputs within 4.0 ps; outputs up to 43.2 ps optimistic in setup, 19.9 ps in hold (flat timing covers them) | `scripts/view_agreement.sh` on `closure_eco`, 777e59f ([runs/closure.rst](runs/closure.rst)) | recorded |
 | release bars (`--release`) | nothing open | node SIGNOFF PASS (29 checks, on commit dcef9a0); top: SIGNOFF FAIL on the mutants alone (29 checks pass; 25 of 30, 83.3% against 85%) | `signoff run --release`, top 777e59f, node dcef9a0; both again from a clean checkout of 1b5effd with the same result ([runs/closure.rst](runs/closure.rst)) | node met; top open |
+| build from a clean checkout | `make signoff` exits 0 | node SIGNOFF PASS; top SIGNOFF OPEN with the mutants alone open; every own check passed; final databases equal to 777e59f's; 4 h 23 min | `make signoff`, clean checkout of 1b5effd ([runs/closure.rst](runs/closure.rst)) | met |
 | hand-off views | built and checked | 23 files, every check passed | `make handoff` in `make signoff`, 777e59f ([runs/handoff.rst](runs/handoff.rst)) | met |
 
 ## Node views and the top's flow
