@@ -327,13 +327,17 @@ node-feed-points: top-closure-floorplan node-floorplan
 	  FEED_TOML=$(ROOT)/signoff/deq_node.toml \
 	  openroad -exit -no_init -no_splash $(ROOT)/flow/node/feed_points.tcl
 
-# both levels to GDS, the generated supply tables, then the sign-off command
-# on the node and the top and the project's own checks
-signoff: top-closure-eco node-views top-bumps node-feed-points
+# release 1.0: both levels to GDS, the generated supply tables, then the
+# sign-off command on the node and the top and the project's own checks
+signoff-1.0: top-closure-eco node-views top-bumps node-feed-points
 	git diff --exit-code signoff/deq_node.toml signoff/deq_top.toml
 	scripts/signoff_all.sh
 
-.PHONY: node-feed-points signoff
+# the current release, 1.1, is release 1.0 with ECO rpwr_hold
+# (eco/rpwr_hold/rpwr_hold.mk)
+signoff: rpwr-hold-signoff
+
+.PHONY: node-feed-points signoff signoff-1.0
 
 # a quick estimate of the top's static drop for the grid of flow/top/pdn.tcl,
 # on the nodes alone (scripts/ir_grid_trial.tcl); NODE_MW from the node's
@@ -351,3 +355,6 @@ include scripts/checks.mk
 
 # hand-off views, pin table and their checks
 include flow/handoff.mk
+
+# ECOs after release 1.0
+include eco/rpwr_hold/rpwr_hold.mk

@@ -132,3 +132,74 @@ the plan, followed. Each finding that held is listed with the fix now in
      - node IR run in sign-off with the feed points of the mirrored
        column, which has fewer crossings (3,234 against 3,300): 0.42% on
        the routed node; the unmirrored set is not run on its own
+
+Review of the atomic residual power read (release 1.1)
+------------------------------------------------------
+
+The change of release 1.1 (:doc:`interface`, section "Register map") and
+its making as an ECO on release 1.0's databases were reviewed in the same
+way before the change was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Software reads RPWR_LO, ``rst_n`` pulses, and RPWR_HI returns the
+       cleared hold register with no ``aborted`` flag. A reset after the
+       core side has taken the RPWR_LO read does the same, and an RPWR_HI
+       read with no RPWR_LO read before it also looks valid.
+     - serious
+     - RPWR_HI carries ``rpwr_held`` in bit 31, set by an RPWR_LO read and
+       cleared by reset. Software reads RPWR_LO first and discards a pair
+       without the flag.
+     - bench run ``regs``: a reset between the two reads, and RPWR_HI read
+       first
+   * - E2
+     - The incremental route of the changed nets stopped with DRT-1231 in
+       both of the top's earlier ECO rounds.
+     - serious
+     - The incremental route is tried on the release database first, with
+       no base cell moved. The fallback is the committed full reroute with
+       its flavor swaps, chosen beforehand, and the goal on
+       ``nets_rerouted`` is set from the method that passed.
+     - the ECO's run record (runs/rpwr_hold.rst)
+   * - E3
+     - The sign-off command allows twelve bench runs and the top's design
+       lists twelve, so a new run fails the design check.
+     - serious
+     - The read pairs across a block's end join the ``regs`` run at both
+       levels. The test patch alone still shows the fault on the release
+       1.0 RTL.
+     - the ``regs`` run on the release 1.0 RTL, recorded failing
+   * - E4
+     - The nearest clock leaf of a new flop can sit behind another
+       register's clock gate, which the equivalence check sees as another
+       clock, or belong to the memories' early tree.
+     - minor
+     - Each new flop hangs on a leaf of the ungated register tree of
+       ``clk``, the clock that the patched RTL's synthesis gives it, with
+       its clock slew under the 60 ps limit.
+     - sign-off checks ``equiv`` and ``clocks`` of both ECO configurations
+   * - E5
+     - The pending row of the top's mutants does not name the ECO's
+       configuration, and the router repairs neighbouring nets while it
+       clears its markers.
+     - minor
+     - Each ECO configuration has its own pending rows, and the goal on
+       ``nets_rerouted`` is bounded from a trial.
+     - the sign-off runs of both ECO configurations
+   * - E6
+     - No digests of release 1.0's databases are kept, and an edit to a
+       frozen input (a comment too) changes a stage's input hash and
+       rebuilds the base.
+     - minor
+     - The digests are committed in runs/release_1.0.sha256 and checked
+       before any ECO stage runs. Comment fixes in frozen inputs wait for
+       the next base change.
+     - the base check in ``make signoff``

@@ -190,11 +190,13 @@ Top registers (target 15)
    * - 0x005
      - RPWR_LO
      - RO
-     - bits 31:0 of the last completed block's residual power
+     - bits 31:0 of the last completed block's residual power; a read also
+       loads bits 43:32 into the hold register and sets ``rpwr_held``
    * - 0x006
      - RPWR_HI
      - RO
-     - bits 43:32 of it in 11:0
+     - 11:0 the hold register; 31 ``rpwr_held``; 30:12 read 0. The hold
+       register and ``rpwr_held`` reset to 0
    * - 0x007
      - RING_UNITS
      - RO
@@ -211,6 +213,21 @@ Top registers (target 15)
 
 A sample packet whose ``tlast`` does not fall on beat 1,023 sets
 ``tlast_error``; the packet ends at ``tlast`` and the bank becomes ready.
+
+Residual power is read as a pair, RPWR_LO first. The read of RPWR_LO
+returns the low bits live and, in the same core cycle, copies the high
+bits into a hold register on ``clk`` and sets ``rpwr_held``. RPWR_HI then
+returns the held bits with ``rpwr_held`` in bit 31. At the full rate a
+block ends every 8,192 core cycles, and a read pair through the bridge
+takes several ``ctl_clk`` cycles, so the low and high bits of a pair must
+come from the same core cycle. Software discards a pair whose RPWR_HI reads
+``rpwr_held`` clear, and reads it again. The top's hold register (12 bits)
+sits on the bridge's core side, and each node's (9 bits) in that node.
+Only a completed read of RPWR_LO loads a hold register. A write to either
+address and an access ended by ``rst_n`` load nothing, and ``rst_n``
+clears the hold register and ``rpwr_held``. A read of RPWR_LO through
+target 8 reads node 0 and loads node 0's hold register alone. Release 1.0
+returned the high bits live, with bit 31 clear.
 
 Node registers (target n)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,11 +260,13 @@ Node registers (target n)
    * - 0x04
      - RPWR_LO
      - RO
-     - bits 31:0 of the node's residual power of its last block
+     - bits 31:0 of the node's residual power of its last block; a read
+       also loads bits 40:32 into the hold register and sets ``rpwr_held``
    * - 0x05
      - RPWR_HI
      - RO
-     - bits 40:32 of it in 8:0
+     - 8:0 the hold register; 31 ``rpwr_held``; 30:9 read 0. The hold
+       register and ``rpwr_held`` reset to 0
    * - 0x06
      - SCRATCH
      - RW
@@ -360,6 +379,20 @@ Where requests meet
        request until its acknowledge has fallen; a write may or may not have
        taken effect and is never repeated by the bridge (a requester that
        holds ``reg_req`` through the reset makes a new access)
+   * - RPWR_LO and RPWR_HI read across a block's end
+     - RPWR_HI returns the high bits taken with the RPWR_LO read, so the pair
+       is one block's value
+   * - ``rst_n`` between or during the two reads of a residual power pair
+     - the hold register and ``rpwr_held`` are cleared; RPWR_HI reads 0
+       (an access ended by ``rst_n`` reads 0xFFFFFFFF), and the pair is
+       discarded
+   * - RPWR_HI read with no RPWR_LO read since ``rst_n``
+     - reads 0, with ``rpwr_held`` clear
+   * - RPWR_HI read twice after one RPWR_LO read
+     - both reads return the same held value with ``rpwr_held`` set
+   * - ``ctl_rst_n`` during a read of RPWR_LO
+     - the hold register may have been loaded; the next read of RPWR_LO
+       loads it again
    * - two register requests
      - impossible on a four-phase port: the second starts after ``reg_ack``
        falls

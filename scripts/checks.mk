@@ -27,8 +27,10 @@ check-slvt:
 	done; \
 	exit $$status
 
+RESET_X_DESIGN ?= design.json
+
 check-reset-x:
-	scripts/reset_x.sh $(RESET_X_MODE)
+	RESET_X_DESIGN=$(RESET_X_DESIGN) scripts/reset_x.sh $(RESET_X_MODE)
 
 check-hops:
 	CHECK_ODB=$(CHECK_TOP_ODB) $(CHECK_OPENROAD) scripts/hop_length.tcl

@@ -11,6 +11,7 @@ top=$HANDOFF_TOP_RESULTS
 views=$HANDOFF_NODE_VIEWS
 
 declare -A signoff=([deq_node]=$HANDOFF_NODE_SIGNOFF [deq_top]=$HANDOFF_TOP_SIGNOFF)
+declare -A config=([deq_node]=$HANDOFF_NODE_CONFIG [deq_top]=$HANDOFF_TOP_CONFIG)
 declare -A results=([deq_node]=$node [deq_top]=$top)
 declare -A level=([deq_node]=node [deq_top]=top)
 declare -A corner_name=([slow]=SS [fast]=FF [typical]=TT)
@@ -22,7 +23,7 @@ for corner in slow fast typical; do
 done
 for design in deq_node deq_top; do
   inputs+=("${results[$design]}/6_final.odb" "${results[$design]}/6_final.gds" "${results[$design]}/6_final.v"
-           "${signoff[$design]}/report.json" "signoff/$design.toml")
+           "${signoff[$design]}/report.json" "${config[$design]}")
   for corner in slow fast typical; do
     inputs+=("${signoff[$design]}/parasitics/${corner_name[$corner]}.spef")
   done
@@ -83,7 +84,7 @@ for design in deq_node deq_top; do
   for mode in func shift; do
     sdc=$(python3 -c 'import sys, tomllib
 modes = {mode["name"]: mode["sdc"] for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]}
-print(" ".join(sys.argv[3] + "/" + path for path in modes[sys.argv[2]]))' "signoff/$design.toml" "$mode" "$root")
+print(" ".join(sys.argv[3] + "/" + path for path in modes[sys.argv[2]]))' "${config[$design]}" "$mode" "$root")
     log=$work/sdc_${design}_$mode.log
     HANDOFF_STEP=sdc HANDOFF_MODE=$mode HANDOFF_SDC=$sdc HANDOFF_ODB=${results[$design]}/6_final.odb \
       orfs "${level[$design]}" "sdc_$mode" > "$log" 2>&1 || { echo "handoff: failed, see $log" >&2; exit 1; }

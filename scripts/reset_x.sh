@@ -22,8 +22,9 @@ done
 mkdir -p "$out"
 cd "$root"
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "cannot read the file list of design.json"
+design_json=${RESET_X_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design_json") ||
+  fail "cannot read the file list of $design_json"
 for file in $files tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v scripts/reset_x_tb.v $cells; do
   [[ -r $file ]] || fail "cannot read $file"
 done

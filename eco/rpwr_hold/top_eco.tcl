@@ -1,0 +1,169 @@
+# run through ORFS's 'run' target in FLOW_VARIANT=rpwr_hold of the closure
+# configuration, on a copy of the routed top of release 1.0 (closure_eco's
+# 6_final.odb and .sdc, after its flavor swaps), with the node's views after
+# its own ECO. The stock steps 6_report and gds then finish the variant
+# from 6_1_fill.odb.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+source [file join [file dirname [info script]] eco_common.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set base_cells [llength [$block getInsts]]
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# nets that the change reads
+# The request's word and its write flag are held in core_addr and
+# core_write on the early clock of their gate, and their inverting outputs
+# are read after the hold buffers that the release's own paths to flops on
+# the ungated clock have. load_rdata, the enable of the read data's clock
+# gate, is high in CORE_DECODE for an access to the top's own registers and
+# otherwise only while a node's read data is taken, which never comes with
+# target 15.
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
+  set address_n($bit) [deepest [output_net "u_bridge/core_addr\\\[$bit\\\]\$_DFF_P_"]]
+}
+set write_n [deepest [output_net u_bridge/core_write\$_DFF_P_]]
+set load_rdata [net u_bridge/load_rdata]
+set anchor [instance_place "u_bridge/core_rdata\\\[31\\\]\$_DFFE_PP_"]
+set reset_tree [net_tree [net core_rst_n] 1]
+set reset [reset_net $reset_tree 1 u_bridge/* $anchor]
+set reset_n [inverted $reset u_bridge/eco_reset]
+
+# load and read decode
+# rpwr_select is an access to the top's word 0x005 or 0x006 (target 15)
+# that reads, out of reset. core_addr[1:0] tells the two words apart.
+# load_rdata arrives last and joins in the gates that drive the hold
+# register, one gate before its inputs.
+add_cell u_bridge/eco_word_zero_high AND5x1_ASAP7_75t_R \
+  [list A $address_n(11) B $address_n(10) C $address_n(9) D $address_n(8) E $address_n(7) \
+     Y [new_net u_bridge/rpwr_word_zero_high]]
+add_cell u_bridge/eco_word_zero_low AND4x1_ASAP7_75t_R \
+  [list A $address_n(6) B $address_n(5) C $address_n(4) D $address_n(3) \
+     Y [new_net u_bridge/rpwr_word_zero_low]]
+add_cell u_bridge/eco_target NOR3x1_ASAP7_75t_R \
+  [list A $address_n(15) B $address_n(14) C $address_n(13) Y [new_net u_bridge/rpwr_target]]
+add_cell u_bridge/eco_word_two NOR2x1_ASAP7_75t_R \
+  [list A $address_n(12) B $address_n(2) Y [new_net u_bridge/rpwr_word_two]]
+add_cell u_bridge/eco_read AND2x2_ASAP7_75t_R \
+  [list A $write_n B $reset Y [new_net u_bridge/rpwr_read]]
+add_cell u_bridge/eco_select AND5x2_ASAP7_75t_R \
+  [list A [net u_bridge/rpwr_word_zero_high] B [net u_bridge/rpwr_word_zero_low] \
+     C [net u_bridge/rpwr_target] D [net u_bridge/rpwr_word_two] E [net u_bridge/rpwr_read] \
+     Y [new_net u_bridge/rpwr_select]]
+set address0 [inverted $address_n(0) u_bridge/eco_address_zero]
+set address1 [inverted $address_n(1) u_bridge/eco_address_one]
+add_cell u_bridge/eco_low_word AND3x1_ASAP7_75t_R \
+  [list A [net u_bridge/rpwr_select] B $address0 C $address_n(1) Y [new_net u_bridge/rpwr_low_word_early]]
+add_cell u_bridge/eco_high_word AND3x1_ASAP7_75t_R \
+  [list A [net u_bridge/rpwr_select] B $address_n(0) C $address1 Y [new_net u_bridge/rpwr_high_word_early]]
+
+# The request's word comes from its gate's clock tree, about 100 ps ahead
+# of the register tree's leaves at FF, and every path from it to the new
+# flops passes one of the two word decodes. Two buffers after each hold
+# them all, where hold repair at the flops takes about two buffers a flop.
+foreach word {low high} {
+  add_cell u_bridge/eco_${word}_word_delay_0 BUFx2_ASAP7_75t_R \
+    [list A [net u_bridge/rpwr_${word}_word_early] Y [new_net u_bridge/rpwr_${word}_word_delayed]]
+  add_cell u_bridge/eco_${word}_word_delay_1 BUFx2_ASAP7_75t_R \
+    [list A [net u_bridge/rpwr_${word}_word_delayed] Y [new_net u_bridge/rpwr_${word}_word]]
+}
+add_cell u_bridge/eco_load NAND2x2_ASAP7_75t_R \
+  [list A [net u_bridge/rpwr_low_word] B $load_rdata Y [new_net u_bridge/rpwr_load_n]]
+add_cell u_bridge/eco_keep AO21x2_ASAP7_75t_R \
+  [list A1 [net u_bridge/rpwr_low_word] A2 $load_rdata B $reset_n Y [new_net u_bridge/rpwr_keep_n]]
+add_cell u_bridge/eco_high NAND2x1_ASAP7_75t_R \
+  [list A [net u_bridge/rpwr_high_word] B $load_rdata Y [new_net u_bridge/rpwr_high_n]]
+
+# hold register and flag
+# next state ~((load_n | total_n) & (keep_n | hold_n)): the total on a load,
+# the old value otherwise, 0 in reset
+set flops {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  set total_n [output_net "u_rpwr/rpwr_total\\\[[expr {32 + $bit}]\\\]\$_SDFFE_PN0P_"]
+  add_cell "u_bridge/eco_hold_next_$bit" OAI22x1_ASAP7_75t_R \
+    [list A1 [net u_bridge/rpwr_load_n] A2 $total_n B1 [net u_bridge/rpwr_keep_n] \
+       B2 [new_net "u_bridge/rpwr_hold_n\[$bit\]"] Y [new_net "u_bridge/rpwr_hold_next\[$bit\]"]]
+  lappend flops [add_cell "u_bridge/rpwr_hold\\\[$bit\\\]\$_SDFFE_PN0P_" SDFHx1_ASAP7_75t_L \
+    [list D [net "u_bridge/rpwr_hold_next\[$bit\]"] QN [net "u_bridge/rpwr_hold_n\[$bit\]"]]]
+}
+add_cell u_bridge/eco_held_next OAI21x1_ASAP7_75t_R \
+  [list A1 [net u_bridge/rpwr_keep_n] A2 [new_net u_bridge/rpwr_held_n] B [net u_bridge/rpwr_load_n] \
+     Y [new_net u_bridge/rpwr_held_next]]
+lappend flops [add_cell u_bridge/rpwr_held\$_SDFFE_PN0P_ SDFHx1_ASAP7_75t_L \
+  [list D [net u_bridge/rpwr_held_next] QN [net u_bridge/rpwr_held_n]]]
+
+# RPWR_HI read data
+# The release reads rpwr_total[43:32] into core_rdata[11:0] at one pin a
+# bit and nowhere else in u_bridge, so each such pin moves to the hold
+# register, through a new inverter where it took the true value.
+set seeds {}
+for {set bit 0} {$bit < 12} {incr bit} {
+  set sinks [read_pins "u_rpwr/rpwr_total\\\[[expr {32 + $bit}]\\\]\$_SDFFE_PN0P_" u_bridge/*]
+  if {[llength $sinks] != 1} {
+    error "rpwr_hold: rpwr_total\[[expr {32 + $bit}]\] reaches u_bridge at [llength $sinks] pins"
+  }
+  lassign [lindex $sinks 0] pin polarity
+  set place [pin_place $pin]
+  dict set seeds [find_inst "u_bridge/rpwr_hold\\\[$bit\\\]\$_SDFFE_PN0P_"] $place
+  dict set seeds [find_inst "u_bridge/eco_hold_next_$bit"] $place
+  if {$polarity} {
+    dict set seeds [add_cell "u_bridge/eco_hold_true_$bit" INVx1_ASAP7_75t_R \
+      [list A [net "u_bridge/rpwr_hold_n\[$bit\]"] Y [new_net "u_bridge/rpwr_hold\[$bit\]"]]] $place
+    move_pin $pin [net "u_bridge/rpwr_hold\[$bit\]"]
+  } else {
+    move_pin $pin [net "u_bridge/rpwr_hold_n\[$bit\]"]
+  }
+}
+
+# bit 31 reads the flag on RPWR_HI, where the release reads 0
+set rdata31 [find_inst "u_bridge/core_rdata\\\[31\\\]\$_DFFE_PP_"]
+set rdata31_next [[$rdata31 findITerm D] getNet]
+add_cell u_bridge/eco_held_high NOR2x1_ASAP7_75t_R \
+  [list A [net u_bridge/rpwr_high_n] B [net u_bridge/rpwr_held_n] Y [new_net u_bridge/rpwr_held_high]]
+add_cell u_bridge/eco_rdata_flag OR2x2_ASAP7_75t_R \
+  [list A $rdata31_next B [net u_bridge/rpwr_held_high] Y [new_net u_bridge/rpwr_rdata_next31]]
+move_pin [$rdata31 findITerm D] [net u_bridge/rpwr_rdata_next31]
+set place [pin_place [$rdata31 findITerm D]]
+foreach name {u_bridge/rpwr_held$_SDFFE_PN0P_ u_bridge/eco_held_next u_bridge/eco_held_high
+              u_bridge/eco_rdata_flag} {
+  dict set seeds [find_inst $name] $place
+}
+
+# places, scan and clock of the new flops
+# The hold register sits at the read data pins that it feeds, by the
+# bridge, so that only the total's existing wires cross the spine to it.
+place_new_cells $seeds
+set candidates [register_flops clk]
+set insertions {}
+foreach flop $flops {
+  lappend insertions $flop [insert_ahead $flop $candidates]
+}
+
+legalize_new_cells
+# 3 ps of hold margin, under the release's own worst hold of 3.5 ps at FF
+# in the node, so that no release path is repaired
+repair_new_hold [file join $::env(RESULTS_DIR) 6_final.spef] 3.0 {u_bridge/core_rdata*}
+check_placement -verbose
+annotate [file join $::env(RESULTS_DIR) 6_final.spef]
+report_new_paths {u_bridge/core_rdata*}
+if {[info exists ::env(RPWR_HOLD_PLACE_ONLY)]} {
+  exit
+}
+
+# routing of the new and changed nets alone
+reroute_touched
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/rpwr_hold_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+update_chains $::env(RESULTS_DIR)/release_scan_chains.txt $::env(RESULTS_DIR)/scan_chains.txt $insertions
+report_change $base_cells
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
