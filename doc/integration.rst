@@ -620,6 +620,27 @@ equal. The three extractions of the top in its sign-off are identical.
 The Liberty views rest on the fakeram's typical-only model and are
 estimates.
 
+Each view comes out the same from the same database, so a rebuild can be
+held to a release's manifest by hash. ``make handoff`` clears the time
+stamps of the GDS (the dates of its library and structure records) and of
+the SPEF (its ``*DATE`` line) with ``scripts/handoff_stamps.py``, and sorts
+in place the library cell derates that ``write_sdc`` lists in a varying
+order. Nothing else in those files changes.
+
+The node's Liberty views time the top's checks at the nodes' pins as well
+as flat timing does where the corner sets the check: setup at SS and hold
+at FF. There the views agree with flat timing within 2 ps on every pin
+class but the two node outputs that end in the spine's output clock gates,
+``cin_ready`` (17.5 ps optimistic) and ``cout_valid`` (5.9 ps), and at FF
+the views' hold is within 1.1 ps of flat timing or tighter. Setup at FF and hold
+at SS, which no path at the top is near, read the node's outputs up to
+43.2 ps (``cin_ready``) and 19.9 ps (``rpwr_sum``) optimistically, because
+the fast view keeps the earliest clock-to-output and the slow view the
+latest. Use the slow view for setup and the fast view for hold, and time
+the top flat where a margin is below these figures. The figures come from
+``scripts/view_agreement.sh`` on release 1.0's top (run records, Top flow
+on the node's new views).
+
 Sources
 -------
 

@@ -13,6 +13,20 @@ deq_node,setup_slack_ns,0.011215
 deq_node,synth_cells,45102
 deq_node,timed_endpoints,15460
 deq_node,wire_length_um,203859
+deq_node_rpwr_hold,bench_subcarrier_cycles,128
+deq_node_rpwr_hold,cell_area_um2,5998.34
+deq_node_rpwr_hold,core_area_um2,18440.3
+deq_node_rpwr_hold,die_area_um2,19360.4
+deq_node_rpwr_hold,excepted_endpoints,0
+deq_node_rpwr_hold,exceptions,4
+deq_node_rpwr_hold,hold_slack_ns,0.003597
+deq_node_rpwr_hold,node_aspect,1.7004
+deq_node_rpwr_hold,period_ns,0.9042
+deq_node_rpwr_hold,power_mw,40.8544
+deq_node_rpwr_hold,setup_slack_ns,0.011038
+deq_node_rpwr_hold,synth_cells,45306
+deq_node_rpwr_hold,timed_endpoints,15500
+deq_node_rpwr_hold,wire_length_um,204203
 deq_top,bench_subcarrier_cycles,128
 deq_top,cell_area_um2,5160.24
 deq_top,core_area_um2,210810

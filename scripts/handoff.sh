@@ -73,6 +73,9 @@ for corner in slow fast typical; do
 done
 cp doc/node_pins.csv "$out/deq_node_pins.csv"
 
+# time stamps cleared, so that a rebuild can be held to the manifest
+python3 scripts/handoff_stamps.py "$out"/*.gds "$out"/*.spef
+
 # constraints of each mode, as the sign-off configuration lists them
 orfs() {
   make --no-print-directory -C "$FLOW_HOME" DESIGN_CONFIG="$root/flow/$1/config.mk" WORK_HOME="$work/$1" \

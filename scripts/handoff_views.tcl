@@ -37,7 +37,23 @@ switch $::env(HANDOFF_STEP) {
     foreach sdc $::env(HANDOFF_SDC) {
       source $sdc
     }
-    write_sdc -no_timestamp [file join $out ${design}_$::env(HANDOFF_MODE).sdc]
+    set path [file join $out ${design}_$::env(HANDOFF_MODE).sdc]
+    write_sdc -no_timestamp $path
+
+    # write_sdc lists the derates of library cells, one for each corner's
+    # library, in an order that changes from run to run. They are sorted
+    # in their places, so that the same database gives the same file.
+    set sdc [open $path]
+    set lines [split [read $sdc] "\n"]
+    close $sdc
+    set places [lsearch -all -regexp $lines {^set_timing_derate .*\[get_lib_cells }]
+    set sorted [lsort [lmap place $places {lindex $lines $place}]]
+    foreach place $places line $sorted {
+      lset lines $place $line
+    }
+    set sdc [open $path w]
+    puts -nonewline $sdc [join $lines "\n"]
+    close $sdc
   }
 
   model {

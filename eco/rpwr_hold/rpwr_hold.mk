@@ -72,16 +72,28 @@ TOP_RPWR_HOLD_RESULTS := $(BUILD)/top/results/asap7/deq_top/rpwr_hold
 TOP_RPWR_HOLD_ORFS = $(call closure_orfs,rpwr_hold,NODE_ABSTRACT=$(RPWR_HOLD_VIEWS) \
   NODE_GDS=$(NODE_RPWR_HOLD_RESULTS)/6_final.gds)
 
+# every signal net routed again, with the release's flavor swaps after it,
+# as in the release's own round. RPWR_HOLD_REROUTE=changed routes the new
+# and changed nets alone, which stopped with DRT-1231 on this top
+# (runs/rpwr_hold.rst).
+RPWR_HOLD_REROUTE ?= all
+ifeq ($(RPWR_HOLD_REROUTE),all)
+RPWR_HOLD_SWAPS = && $(TOP_RPWR_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/top/closure_swap.tcl \
+  RUN_LOG_NAME_STEM=swap && $(TOP_RPWR_HOLD_ORFS) do-6_report do-gds
+endif
+
 rpwr-hold-top: NUM_CORES = $(TOP_CORES)
 rpwr-hold-top: top-closure-eco rpwr-hold-base-check rpwr-hold-node-views
 	$(STAGE) $(RPWR_HOLD_STAMPS)/top_eco \
 	  "mkdir -p $(TOP_RPWR_HOLD_RESULTS) && \
 	   cp $(CLOSURE_ECO_RESULTS)/6_final.odb $(CLOSURE_ECO_RESULTS)/6_final.sdc $(CLOSURE_ECO_RESULTS)/6_final.spef $(TOP_RPWR_HOLD_RESULTS)/ && \
 	   cp $(CLOSURE_RESULTS)/scan_chains.txt $(TOP_RPWR_HOLD_RESULTS)/release_scan_chains.txt && \
-	   $(TOP_RPWR_HOLD_ORFS) run RUN_SCRIPT=$(RPWR_HOLD)/top_eco.tcl RUN_LOG_NAME_STEM=rpwr_hold && \
-	   $(TOP_RPWR_HOLD_ORFS) do-6_report do-gds" \
+	   RPWR_HOLD_REROUTE=$(RPWR_HOLD_REROUTE) $(TOP_RPWR_HOLD_ORFS) run RUN_SCRIPT=$(RPWR_HOLD)/top_eco.tcl \
+	     RUN_LOG_NAME_STEM=rpwr_hold && \
+	   $(TOP_RPWR_HOLD_ORFS) do-6_report do-gds $(RPWR_HOLD_SWAPS)" \
 	  $(BUILD)/top/stamps/closure_eco/swap $(RPWR_HOLD_STAMPS)/base_check $(RPWR_HOLD_STAMPS)/node_views \
-	  $(RPWR_HOLD_STAMPS)/node_eco $(RPWR_HOLD)/top_eco.tcl $(RPWR_HOLD)/eco_common.tcl
+	  $(RPWR_HOLD_STAMPS)/node_eco $(RPWR_HOLD)/top_eco.tcl $(RPWR_HOLD)/eco_common.tcl \
+	  $(ROOT)/flow/top/closure_swap.tcl
 
 .PHONY: rpwr-hold-node-views rpwr-hold-top
 
@@ -101,3 +113,40 @@ rpwr-hold-signoff: rpwr-hold-top rpwr-hold-node-synth rpwr-hold-top-synth rpwr-h
 	scripts/signoff_rpwr_hold.sh
 
 .PHONY: rpwr-hold-supplies rpwr-hold-signoff
+
+# layout pictures of both levels after the ECO, its cells marked
+RPWR_HOLD_MARK := u_regs/eco_* u_regs/rpwr_hold* u_regs/rpwr_held* u_bridge/eco_* \
+  u_bridge/rpwr_hold* u_bridge/rpwr_held* eco_hold_delay_*
+
+rpwr-hold-images: rpwr-hold-top
+	IMAGE_STAGE=6_final IMAGE_BOXES=$(NODE_RPWR_HOLD_RESULTS)/6_final.boxes IMAGE_MARK='$(RPWR_HOLD_MARK)' \
+	  IMAGE_MARK_UM=3 $(NODE_RPWR_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl \
+	  RUN_LOG_NAME_STEM=layout_boxes
+	klayout -zz -r $(IMAGE) -rd boxes=$(NODE_RPWR_HOLD_RESULTS)/6_final.boxes \
+	  -rd png=$(ROOT)/runs/rpwr_hold_node.png -rd width=360 -rd show="die macro logic flop buffer mark"
+	IMAGE_STAGE=6_final IMAGE_BOXES=$(TOP_RPWR_HOLD_RESULTS)/6_final.boxes IMAGE_MARK='$(RPWR_HOLD_MARK)' \
+	  IMAGE_MARK_UM=8 $(TOP_RPWR_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl \
+	  RUN_LOG_NAME_STEM=layout_boxes
+	klayout -zz -r $(IMAGE) -rd boxes=$(TOP_RPWR_HOLD_RESULTS)/6_final.boxes \
+	  -rd png=$(ROOT)/runs/rpwr_hold_top.png -rd width=300 -rd show="die macro logic flop buffer mark"
+
+.PHONY: rpwr-hold-images
+
+# the patched bench on the release 1.0 RTL, where the read pairs across a
+# block's end must fail. The target passes when the regs run of both
+# levels fails on them.
+rpwr-hold-bench-release: rpwr-hold-sources
+	status=0; \
+	for level in node top; do \
+	  out=$(RPWR_HOLD_BUILD)/bench_release_$$level; \
+	  signoff run signoff/deq_$${level}_rpwr_hold.toml -D rtl=release --only design,bench -j 4 \
+	    --out $$out > $$out.log 2>&1; \
+	  if grep -q "RPWR pairs read across the end of block" $$out/bench/run.test=regs.log; then \
+	    grep -h "RPWR pair\|BENCH FAIL" $$out/bench/run.test=*.log; \
+	  else \
+	    echo "rpwr_hold: the regs run on the release RTL of $$level did not fail on the read pairs"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+.PHONY: rpwr-hold-bench-release

@@ -155,8 +155,21 @@ if {[info exists ::env(RPWR_HOLD_PLACE_ONLY)]} {
   exit
 }
 
-# routing of the new and changed nets alone
-reroute_touched
+# routing of every signal net as in the release's own round
+# (flow/top/closure_eco.tcl), with RPWR_HOLD_REROUTE=all, or of the new and
+# changed nets alone. The latter stopped with DRT-1231 in the router's
+# third pass on this top, so the make target takes the former and then
+# the release's flavor swaps.
+if {[info exists ::env(RPWR_HOLD_REROUTE)] && $::env(RPWR_HOLD_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "rpwr_hold: every signal net to route"
+} else {
+  reroute_touched
+}
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/rpwr_hold_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
@@ -167,3 +180,15 @@ update_chains $::env(RESULTS_DIR)/release_scan_chains.txt $::env(RESULTS_DIR)/sc
 report_change $base_cells
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# the routed top extracted as the final report does, for the flavor swaps
+# and this step's own figures. This comes after the database is written,
+# because the extraction drops the router's patches from the database in
+# memory.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set routed_spef [file join $::env(RESULTS_DIR) eco_routed.spef]
+write_spef $routed_spef
+read_spef -corner slow $routed_spef
+read_spef -corner fast $routed_spef
+report_new_paths {u_bridge/core_rdata*}

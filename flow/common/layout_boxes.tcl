@@ -4,12 +4,27 @@ read_db [file join $::env(RESULTS_DIR) $::env(IMAGE_STAGE).odb]
 set block [ord::get_db_block]
 set out [open $::env(IMAGE_BOXES) w]
 
+proc env_or {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
 proc box {out kind rect} {
   puts $out "$kind [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
 }
 
 puts $out "dbu [$block getDbUnitsPerMicron]"
 box $out die [$block getDieArea]
+
+# instances that IMAGE_MARK names (patterns) are also drawn as marks of
+# IMAGE_MARK_UM, since an ECO's cells are far below a pixel
+set marked {}
+if {[info exists ::env(IMAGE_MARK)]} {
+  set marked $::env(IMAGE_MARK)
+}
+set half [expr {round([env_or IMAGE_MARK_UM 4.0] * [$block getDbUnitsPerMicron] / 2)}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -27,6 +42,15 @@ foreach inst [$block getInsts] {
     set kind logic
   }
   box $out $kind [$inst getBBox]
+  foreach pattern $marked {
+    if {[string match $pattern [$inst getName]]} {
+      set shape [$inst getBBox]
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      puts $out "mark [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]"
+      break
+    }
+  }
 }
 # ports as marks of 3 um, since their shapes are far below a pixel
 set mark [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
