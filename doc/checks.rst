@@ -25,7 +25,8 @@ the project root.
      - placed node and top databases
    * - ``check-reset-x``
      - ``scripts/reset_x.sh``, ``scripts/reset_x_tb.v``
-     - RTL files of ``design.json``, macro models, kit cell models
+     - RTL files of ``design.json`` (``RESET_X_DESIGN`` names another,
+       such as the ECO's patched copy), macro models, kit cell models
    * - ``check-hops``
      - ``scripts/hop_length.tcl``
      - placed top database
@@ -50,6 +51,14 @@ the project root.
      - ``scripts/handoff_check.sh``, ``scripts/handoff_check.tcl``,
        ``scripts/handoff_gds.py``
      - ``build/handoff/`` and its manifest
+   * - ``rpwr-hold-base-check``
+     - ``sha256sum --check --strict``
+     - release 1.0's final databases and netlists, ``runs/release_1.0.sha256``
+   * - ``rpwr-hold-bench-release``
+     - the sign-off command's bench on ``eco/rpwr_hold/deq_*_release.json``
+     - release 1.0 RTL with the ECO's test patch alone; passes when the
+       ``regs`` run of both levels fails on the read pairs across a block's
+       end
 
 The databases default to ``3_place.odb`` of each level's base variant.
 ``CHECK_NODE_ODB`` and ``CHECK_TOP_ODB`` select another stage, for example
@@ -179,7 +188,9 @@ The script has two modes:
   merges both inputs where an ``if`` of the RTL would take the else branch,
   so this mode is the more pessimistic of the two.
 
-Run it with ``make check-reset-x RESET_X_MODE=lowered``.
+Run it with ``make check-reset-x RESET_X_MODE=lowered``. Release 1.1
+runs it on the patched copy, with
+``RESET_X_DESIGN=eco/rpwr_hold/deq_top_rpwr_hold.json``.
 
 Chain hop lengths
 -----------------

@@ -532,37 +532,66 @@ Scan chains
 ~~~~~~~~~~~
 
 Chain n (0 to 7) runs from ``scan_in[n]`` through chain n of ``u_node0`` to
-``u_node7`` in ring order and then through 896 flops of the top to
+``u_node7`` in ring order and then through the top's flops to
 ``scan_out[n]``. Chain 8 holds the top's ``ctl_clk`` flops. The four flops
 of the reset synchronizers have no scan twin and lie outside every chain.
 Lengths and polarity are those traced by ``make check-scan-shift`` on the
-final netlists of release 1.0 (the top's ``closure_eco``).
+final netlists after ECO ``rpwr_hold``, which put the node's ten new flops
+in its chain 0 and the top's thirteen in chains 3, 4 and 5.
 
 .. list-table::
    :header-rows: 1
 
-   * - chains
+   * - chain
      - clock
      - flops in each node
+     - flops of the top
      - flops in all
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 5
+   * - 0
      - ``clk``
-     - 436
-     - 4,384
+     - 446
+     - 896
+     - 4,464
      - direct
-   * - 1, 3, 4, 6, 7
+   * - 1, 6, 7
      - ``clk``
      - 437
+     - 896
      - 4,392
      - direct
+   * - 2
+     - ``clk``
+     - 436
+     - 896
+     - 4,384
+     - direct
+   * - 3
+     - ``clk``
+     - 437
+     - 901
+     - 4,397
+     - inverted
+   * - 4
+     - ``clk``
+     - 437
+     - 897
+     - 4,393
+     - inverted
+   * - 5
+     - ``clk``
+     - 436
+     - 903
+     - 4,391
+     - inverted
    * - 8
      - ``ctl_clk``
      -
      - 93
+     - 93
      - inverted
 
-The longest chain takes 4,392 shift cycles, 43.92 us at 100 MHz.
+The longest chain takes 4,464 shift cycles, 44.64 us at 100 MHz.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -1,12 +1,70 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Release 1.1 makes the residual power read atomic at both levels. A read of
+RPWR_LO now also copies the high bits into a hold register and sets
+``rpwr_held``, and RPWR_HI returns the held bits with the flag in bit 31
+(:doc:`interface`, section "Register map"). Software reads RPWR_LO first
+and discards a pair whose RPWR_HI has the flag clear. Release 1.0 read the
+high bits live, so a pair that straddled a block's end was torn. Nothing
+else in the register map, the ports or the timing changes.
+
+The change is a functional ECO on release 1.0's final databases, named
+``rpwr_hold``. Release 1.0's RTL, constraints and flow are unchanged, and
+``make`` still builds its databases, which are checked against the digests
+in ``runs/release_1.0.sha256`` before the ECO runs. The RTL and the bench
+change are the patches ``eco/rpwr_hold/rtl.patch`` and
+``eco/rpwr_hold/test.patch``, which make applies to copies under
+``build/eco/rpwr_hold/``. Each level's ECO is a script on its release
+database (``eco/rpwr_hold/node_eco.tcl``, ``eco/rpwr_hold/top_eco.tcl``)
+that adds cells in free sites and moves none, and each has its own sign-off
+configuration (``signoff/deq_node_rpwr_hold.toml``,
+``signoff/deq_top_rpwr_hold.toml``) with the same locked limits and a
+``[frozen]`` table against the release database. The run record is
+:doc:`../runs/rpwr_hold`.
+
+What was run
+~~~~~~~~~~~~
+
+The node's ECO is signed off: ``signoff run
+signoff/deq_node_rpwr_hold.toml`` gave SIGNOFF PASS with 29 checks,
+``frozen``, ``equiv`` and ``rtl`` among them, and ``--release`` gave
+SIGNOFF PASS with 30. The top's ECO is not: its sign-off fails
+``electrical`` (two enable pins at 339.2 ps against 320 ps at SS),
+``equiv`` (``u_bridge.core_rdata[31]``, from a start state with two state
+bits high), ``rtl`` (5,861 registers reported, cause not found) and the
+mutants (25 of 30 against 26, as in release 1.0). The own checks pass but
+two: flat timing, which meets timing and fails its annotation rule on 56
+drivers that the ECO left with no load, and the hand-off's check, which
+fails on those nets in the node's SPEF. The patched bench fails on the release 1.0 RTL
+and passes on the patched RTL at both levels. Figures and the
+before-and-after tables are in :doc:`../runs/rpwr_hold`.
+
+What is open
+~~~~~~~~~~~~
+
+Release 1.1 is not tagged. Open are the top's four failing checks, the
+flat timing rule and the hand-off's check above (``signoff/pending``), ``make signoff`` from a clean
+checkout, which builds the base, checks it, builds both ECOs and signs
+them off, and the top's ``--release`` run. The runs above were made in a
+checkout whose ``build/`` held the clean build of release 1.0, so the ECO
+stages ran on databases equal to the committed digests. Every timing and
+power figure rests on the fakeram's model and is an estimate.
+
+Release 1.0 is kept below as it was released.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Laxfield-DEQ is the commit tagged ``v1.0``. Its figures come from the build of commit 777e59f, whose design,
 constraints and flow it shares. The commits after 777e59f change records
 and documents only.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +93,7 @@ Contents
      - :doc:`integration`
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff`` ran from a clean checkout of commit 1b5effd, which
 differs from the tagged commit in these records only, with an empty
@@ -72,7 +130,7 @@ shift, flat timing across the hierarchy and the hand-off. The figures are
 in the README's table of targets and in :doc:`../runs/closure`.
 
 What is open
-------------
+~~~~~~~~~~~~
 
 The top is not signed off. The mutation check of its bench catches 25 of
 30 mutants against the specification's 26. Of the five survivors, three

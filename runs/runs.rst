@@ -285,3 +285,30 @@ for the bench, coverage and mutants, :doc:`function`.
      - not read
      - not run
      - not read
+   * - ECO ``rpwr_hold`` on the node's ``eco`` (``make rpwr-hold-node``), sign-off
+     - node
+     - SIGNOFF PASS, 29 checks; ``--release`` 30 (:doc:`rpwr_hold`)
+     - +11.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,998
+   * - ECO ``rpwr_hold`` on the top's ``closure_eco``, route of the changed nets alone
+     - top
+     - detailed route stopped with DRT-1231 in its third pass (:doc:`rpwr_hold`)
+     - not read
+     - not read
+     - not read
+     - not read
+     - 409 markers
+     - not read
+   * - ECO ``rpwr_hold`` on the top, full reroute and swaps, fourth version, sign-off
+     - top
+     - SIGNOFF FAIL: electrical, equiv, rtl, mutants (:doc:`rpwr_hold`)
+     - +5.2
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 5,170

@@ -115,16 +115,18 @@ rpwr-hold-signoff: rpwr-hold-top rpwr-hold-node-synth rpwr-hold-top-synth rpwr-h
 .PHONY: rpwr-hold-supplies rpwr-hold-signoff
 
 # layout pictures of both levels after the ECO, its cells marked
+# the release's own ECO round named its buffers eco_long_buf*
 RPWR_HOLD_MARK := u_regs/eco_* u_regs/rpwr_hold* u_regs/rpwr_held* u_bridge/eco_* \
   u_bridge/rpwr_hold* u_bridge/rpwr_held* eco_hold_delay_*
+RPWR_HOLD_MARK_SKIP := *eco_long_buf*
 
 rpwr-hold-images: rpwr-hold-top
-	IMAGE_STAGE=6_final IMAGE_BOXES=$(NODE_RPWR_HOLD_RESULTS)/6_final.boxes IMAGE_MARK='$(RPWR_HOLD_MARK)' \
+	IMAGE_STAGE=6_final IMAGE_BOXES=$(NODE_RPWR_HOLD_RESULTS)/6_final.boxes IMAGE_MARK='$(RPWR_HOLD_MARK)' IMAGE_MARK_SKIP='$(RPWR_HOLD_MARK_SKIP)' \
 	  IMAGE_MARK_UM=3 $(NODE_RPWR_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl \
 	  RUN_LOG_NAME_STEM=layout_boxes
 	klayout -zz -r $(IMAGE) -rd boxes=$(NODE_RPWR_HOLD_RESULTS)/6_final.boxes \
 	  -rd png=$(ROOT)/runs/rpwr_hold_node.png -rd width=360 -rd show="die macro logic flop buffer mark"
-	IMAGE_STAGE=6_final IMAGE_BOXES=$(TOP_RPWR_HOLD_RESULTS)/6_final.boxes IMAGE_MARK='$(RPWR_HOLD_MARK)' \
+	IMAGE_STAGE=6_final IMAGE_BOXES=$(TOP_RPWR_HOLD_RESULTS)/6_final.boxes IMAGE_MARK='$(RPWR_HOLD_MARK)' IMAGE_MARK_SKIP='$(RPWR_HOLD_MARK_SKIP)' \
 	  IMAGE_MARK_UM=8 $(TOP_RPWR_HOLD_ORFS) run RUN_SCRIPT=$(ROOT)/flow/common/layout_boxes.tcl \
 	  RUN_LOG_NAME_STEM=layout_boxes
 	klayout -zz -r $(IMAGE) -rd boxes=$(TOP_RPWR_HOLD_RESULTS)/6_final.boxes \

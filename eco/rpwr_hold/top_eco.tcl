@@ -20,25 +20,24 @@ global_route -start_incremental
 # The request's word and its write flag are held in core_addr and
 # core_write on the early clock of their gate, and their inverting outputs
 # are read after the hold buffers that the release's own paths to flops on
-# the ungated clock have. load_rdata, the enable of the read data's clock
-# gate, is high in CORE_DECODE for an access to the top's own registers and
-# otherwise only while a node's read data is taken, which never comes with
-# target 15.
+# the ungated clock have. The state machine is one-hot after synthesis,
+# and core_state[2] is CORE_DECODE: the read data's clock gate enable
+# (load_rdata) reads it and core_state[1], CORE_BUS_REQ, and nothing else
+# of the state.
 foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
   set address_n($bit) [deepest [output_net "u_bridge/core_addr\\\[$bit\\\]\$_DFF_P_"]]
 }
 set write_n [deepest [output_net u_bridge/core_write\$_DFF_P_]]
-set load_rdata [net u_bridge/load_rdata]
-set anchor [instance_place "u_bridge/core_rdata\\\[31\\\]\$_DFFE_PP_"]
+set decode [deepest [output_net "u_bridge/core_state\\\[2\\\]\$_DFF_P_"]]
+set decode [inverted $decode u_bridge/eco_decode]
 set reset_tree [net_tree [net core_rst_n] 1]
-set reset [reset_net $reset_tree 1 u_bridge/* $anchor]
-set reset_n [inverted $reset u_bridge/eco_reset]
 
 # load and read decode
-# rpwr_select is an access to the top's word 0x005 or 0x006 (target 15)
-# that reads, out of reset. core_addr[1:0] tells the two words apart.
-# load_rdata arrives last and joins in the gates that drive the hold
-# register, one gate before its inputs.
+# rpwr_select is a read of the top's word 0x005 or 0x006 (target 15).
+# core_addr[1:0] tells the two words apart, and the state joins once the
+# word is decoded. The reset, which arrives late on its
+# tree, joins only in the gates that drive the hold register, and the read
+# of RPWR_HI takes none, as core_rdata has no reset.
 add_cell u_bridge/eco_word_zero_high AND5x1_ASAP7_75t_R \
   [list A $address_n(11) B $address_n(10) C $address_n(9) D $address_n(8) E $address_n(7) \
      Y [new_net u_bridge/rpwr_word_zero_high]]
@@ -49,11 +48,9 @@ add_cell u_bridge/eco_target NOR3x1_ASAP7_75t_R \
   [list A $address_n(15) B $address_n(14) C $address_n(13) Y [new_net u_bridge/rpwr_target]]
 add_cell u_bridge/eco_word_two NOR2x1_ASAP7_75t_R \
   [list A $address_n(12) B $address_n(2) Y [new_net u_bridge/rpwr_word_two]]
-add_cell u_bridge/eco_read AND2x2_ASAP7_75t_R \
-  [list A $write_n B $reset Y [new_net u_bridge/rpwr_read]]
 add_cell u_bridge/eco_select AND5x2_ASAP7_75t_R \
   [list A [net u_bridge/rpwr_word_zero_high] B [net u_bridge/rpwr_word_zero_low] \
-     C [net u_bridge/rpwr_target] D [net u_bridge/rpwr_word_two] E [net u_bridge/rpwr_read] \
+     C [net u_bridge/rpwr_target] D [net u_bridge/rpwr_word_two] E $write_n \
      Y [new_net u_bridge/rpwr_select]]
 set address0 [inverted $address_n(0) u_bridge/eco_address_zero]
 set address1 [inverted $address_n(1) u_bridge/eco_address_one]
@@ -72,71 +69,107 @@ foreach word {low high} {
   add_cell u_bridge/eco_${word}_word_delay_1 BUFx2_ASAP7_75t_R \
     [list A [net u_bridge/rpwr_${word}_word_delayed] Y [new_net u_bridge/rpwr_${word}_word]]
 }
-add_cell u_bridge/eco_load NAND2x2_ASAP7_75t_R \
-  [list A [net u_bridge/rpwr_low_word] B $load_rdata Y [new_net u_bridge/rpwr_load_n]]
-add_cell u_bridge/eco_keep AO21x2_ASAP7_75t_R \
-  [list A1 [net u_bridge/rpwr_low_word] A2 $load_rdata B $reset_n Y [new_net u_bridge/rpwr_keep_n]]
+add_cell u_bridge/eco_low_access AND2x2_ASAP7_75t_R \
+  [list A [net u_bridge/rpwr_low_word] B $decode Y [new_net u_bridge/rpwr_low_access]]
 add_cell u_bridge/eco_high NAND2x1_ASAP7_75t_R \
-  [list A [net u_bridge/rpwr_high_word] B $load_rdata Y [new_net u_bridge/rpwr_high_n]]
+  [list A [net u_bridge/rpwr_high_word] B $decode Y [new_net u_bridge/rpwr_high_n]]
 
-# hold register and flag
-# next state ~((load_n | total_n) & (keep_n | hold_n)): the total on a load,
-# the old value otherwise, 0 in reset
-set flops {}
-for {set bit 0} {$bit < 12} {incr bit} {
-  set total_n [output_net "u_rpwr/rpwr_total\\\[[expr {32 + $bit}]\\\]\$_SDFFE_PN0P_"]
-  add_cell "u_bridge/eco_hold_next_$bit" OAI22x1_ASAP7_75t_R \
-    [list A1 [net u_bridge/rpwr_load_n] A2 $total_n B1 [net u_bridge/rpwr_keep_n] \
-       B2 [new_net "u_bridge/rpwr_hold_n\[$bit\]"] Y [new_net "u_bridge/rpwr_hold_next\[$bit\]"]]
-  lappend flops [add_cell "u_bridge/rpwr_hold\\\[$bit\\\]\$_SDFFE_PN0P_" SDFHx1_ASAP7_75t_L \
-    [list D [net "u_bridge/rpwr_hold_next\[$bit\]"] QN [net "u_bridge/rpwr_hold_n\[$bit\]"]]]
-}
-add_cell u_bridge/eco_held_next OAI21x1_ASAP7_75t_R \
-  [list A1 [net u_bridge/rpwr_keep_n] A2 [new_net u_bridge/rpwr_held_n] B [net u_bridge/rpwr_load_n] \
-     Y [new_net u_bridge/rpwr_held_next]]
-lappend flops [add_cell u_bridge/rpwr_held\$_SDFFE_PN0P_ SDFHx1_ASAP7_75t_L \
-  [list D [net u_bridge/rpwr_held_next] QN [net u_bridge/rpwr_held_n]]]
-
-# RPWR_HI read data
-# The release reads rpwr_total[43:32] into core_rdata[11:0] at one pin a
-# bit and nowhere else in u_bridge, so each such pin moves to the hold
-# register, through a new inverter where it took the true value.
-set seeds {}
+# the pins at which the release reads rpwr_total[43:32] into core_rdata, one
+# a bit within u_bridge, and the hold register's places beside them
+set reads {}
 for {set bit 0} {$bit < 12} {incr bit} {
   set sinks [read_pins "u_rpwr/rpwr_total\\\[[expr {32 + $bit}]\\\]\$_SDFFE_PN0P_" u_bridge/*]
   if {[llength $sinks] != 1} {
     error "rpwr_hold: rpwr_total\[[expr {32 + $bit}]\] reaches u_bridge at [llength $sinks] pins"
   }
   lassign [lindex $sinks 0] pin polarity
-  set place [pin_place $pin]
-  dict set seeds [find_inst "u_bridge/rpwr_hold\\\[$bit\\\]\$_SDFFE_PN0P_"] $place
-  dict set seeds [find_inst "u_bridge/eco_hold_next_$bit"] $place
-  if {$polarity} {
+  if {!$polarity} {
+    error "rpwr_hold: the read pin of rpwr_total\[[expr {32 + $bit}]\] takes its inverse"
+  }
+  dict set reads $bit [list $pin [$pin getNet] [pin_place $pin]]
+}
+set rdata31 [find_inst "u_bridge/core_rdata\\\[31\\\]\$_DFFE_PP_"]
+dict set reads held [list [$rdata31 findITerm D] NULL [pin_place [$rdata31 findITerm D]]]
+
+# The read mux has some of those pins by the residual power sums, 200 um
+# down the spine from the rest, so the hold register's enables are driven
+# in groups of pins within 60 um of each other, each by gates of its own.
+set groups {}
+dict for {bit read} $reads {
+  lassign [lindex $read 2] x y
+  set joined 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_x group_y members
+    if {abs($group_x - $x) + abs($group_y - $y) <= 60.0 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      lset groups $index 2 [concat $members [list $bit]]
+      set joined 1
+      break
+    }
+  }
+  if {!$joined} {
+    lappend groups [list $x $y [list $bit]]
+  }
+}
+
+# hold register and flag
+# next state (load & total) | (keep & hold): the total on a load, the old
+# value otherwise, 0 in reset. The total is taken from the net that reached
+# the read pin, which the release buffered down the spine, and the hold
+# register's true value from the inverter that the read pin now takes.
+set flops {}
+set seeds {}
+for {set index 0} {$index < [llength $groups]} {incr index} {
+  lassign [lindex $groups $index] x y members
+  set reset [reset_net $reset_tree 1 * [list $x $y]]
+  set reset_n [inverted $reset u_bridge/eco_reset_$index]
+  set load [new_net u_bridge/rpwr_load_$index]
+  set keep [new_net u_bridge/rpwr_keep_$index]
+  dict set seeds [add_cell u_bridge/eco_load_$index AND2x2_ASAP7_75t_R \
+    [list A [net u_bridge/rpwr_low_access] B $reset Y $load]] [list $x $y]
+  dict set seeds [add_cell u_bridge/eco_keep_$index NOR2x2_ASAP7_75t_R \
+    [list A [net u_bridge/rpwr_low_access] B $reset_n Y $keep]] [list $x $y]
+  puts "rpwr_hold: enables [$load getName], [$keep getName] for [llength $members] bits"
+
+  foreach bit $members {
+    lassign [dict get $reads $bit] pin total place
+    if {$bit eq "held"} {
+      set flop [add_cell u_bridge/rpwr_held\$_SDFFE_PN0P_ SDFHx1_ASAP7_75t_L \
+        [list D [new_net u_bridge/rpwr_held_next] QN [new_net u_bridge/rpwr_held_n]]]
+      dict set seeds [add_cell u_bridge/eco_held_true INVx1_ASAP7_75t_R \
+        [list A [net u_bridge/rpwr_held_n] Y [new_net u_bridge/rpwr_held]]] $place
+      dict set seeds [add_cell u_bridge/eco_held_next AO21x1_ASAP7_75t_R \
+        [list A1 $keep A2 [net u_bridge/rpwr_held] B $load Y [net u_bridge/rpwr_held_next]]] $place
+      lappend flops $flop
+      dict set seeds $flop $place
+      continue
+    }
+    set flop [add_cell "u_bridge/rpwr_hold\\\[$bit\\\]\$_SDFFE_PN0P_" SDFHx1_ASAP7_75t_L \
+      [list D [new_net "u_bridge/rpwr_hold_next\[$bit\]"] QN [new_net "u_bridge/rpwr_hold_n\[$bit\]"]]]
     dict set seeds [add_cell "u_bridge/eco_hold_true_$bit" INVx1_ASAP7_75t_R \
       [list A [net "u_bridge/rpwr_hold_n\[$bit\]"] Y [new_net "u_bridge/rpwr_hold\[$bit\]"]]] $place
+    dict set seeds [add_cell "u_bridge/eco_hold_next_$bit" AO22x1_ASAP7_75t_R \
+      [list A1 $load A2 $total B1 $keep B2 [net "u_bridge/rpwr_hold\[$bit\]"] \
+         Y [net "u_bridge/rpwr_hold_next\[$bit\]"]]] $place
+    lappend flops $flop
+    dict set seeds $flop $place
+
+    # RPWR_HI read data: the read pin moves to the hold register
     move_pin $pin [net "u_bridge/rpwr_hold\[$bit\]"]
-  } else {
-    move_pin $pin [net "u_bridge/rpwr_hold_n\[$bit\]"]
   }
 }
 
 # bit 31 reads the flag on RPWR_HI, where the release reads 0
-set rdata31 [find_inst "u_bridge/core_rdata\\\[31\\\]\$_DFFE_PP_"]
 set rdata31_next [[$rdata31 findITerm D] getNet]
-add_cell u_bridge/eco_held_high NOR2x1_ASAP7_75t_R \
-  [list A [net u_bridge/rpwr_high_n] B [net u_bridge/rpwr_held_n] Y [new_net u_bridge/rpwr_held_high]]
-add_cell u_bridge/eco_rdata_flag OR2x2_ASAP7_75t_R \
-  [list A $rdata31_next B [net u_bridge/rpwr_held_high] Y [new_net u_bridge/rpwr_rdata_next31]]
-move_pin [$rdata31 findITerm D] [net u_bridge/rpwr_rdata_next31]
 set place [pin_place [$rdata31 findITerm D]]
-foreach name {u_bridge/rpwr_held$_SDFFE_PN0P_ u_bridge/eco_held_next u_bridge/eco_held_high
-              u_bridge/eco_rdata_flag} {
-  dict set seeds [find_inst $name] $place
-}
+dict set seeds [add_cell u_bridge/eco_held_high NOR2x1_ASAP7_75t_R \
+  [list A [net u_bridge/rpwr_high_n] B [net u_bridge/rpwr_held_n] Y [new_net u_bridge/rpwr_held_high]]] $place
+dict set seeds [add_cell u_bridge/eco_rdata_flag OR2x2_ASAP7_75t_R \
+  [list A $rdata31_next B [net u_bridge/rpwr_held_high] Y [new_net u_bridge/rpwr_rdata_next31]]] $place
+move_pin [$rdata31 findITerm D] [net u_bridge/rpwr_rdata_next31]
 
 # places, scan and clock of the new flops
-# The hold register sits at the read data pins that it feeds, by the
-# bridge, so that only the total's existing wires cross the spine to it.
+# The hold register sits at the read data pins that it feeds, so that only
+# the total's existing wires reach it from the sums.
 place_new_cells $seeds
 set candidates [register_flops clk]
 set insertions {}

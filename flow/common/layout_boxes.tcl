@@ -18,12 +18,11 @@ proc box {out kind rect} {
 puts $out "dbu [$block getDbUnitsPerMicron]"
 box $out die [$block getDieArea]
 
-# instances that IMAGE_MARK names (patterns) are also drawn as marks of
-# IMAGE_MARK_UM, since an ECO's cells are far below a pixel
-set marked {}
-if {[info exists ::env(IMAGE_MARK)]} {
-  set marked $::env(IMAGE_MARK)
-}
+# instances that IMAGE_MARK names (patterns) and IMAGE_MARK_SKIP does not
+# are also drawn as marks of IMAGE_MARK_UM, since an ECO's cells are far
+# below a pixel
+set marked [env_or IMAGE_MARK {}]
+set skipped [env_or IMAGE_MARK_SKIP {}]
 set half [expr {round([env_or IMAGE_MARK_UM 4.0] * [$block getDbUnitsPerMicron] / 2)}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -42,7 +41,13 @@ foreach inst [$block getInsts] {
     set kind logic
   }
   box $out $kind [$inst getBBox]
-  foreach pattern $marked {
+  set skip 0
+  foreach pattern $skipped {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  foreach pattern [expr {$skip ? {} : $marked}] {
     if {[string match $pattern [$inst getName]]} {
       set shape [$inst getBBox]
       set x [expr {([$shape xMin] + [$shape xMax]) / 2}]

@@ -9,24 +9,49 @@ streams, the register bridge and the residual power sums. The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![routed top: nodes, spine cells and ports at the north edge](runs/top_closure.png)
+![routed top after ECO rpwr_hold: nodes, spine cells and the ECO's cells](runs/rpwr_hold_top.png)
 
-The routed top of release 1.0 (`closure_eco` of commit 777e59f): the eight
-nodes in two columns (blue), the spine's flops (green), buffers (orange)
-and logic (grey), and the ports along the north edge (red).
+The routed top after ECO `rpwr_hold` (its `rpwr_hold` variant, built by
+the ECO scripts of the commit that added
+[runs/rpwr_hold.rst](runs/rpwr_hold.rst)'s top results): the eight nodes in two
+columns (blue), the spine's flops (green), buffers (orange) and logic
+(grey), and the ECO's 63 cells as magenta marks by the bridge and by the
+residual power sums. Release 1.0's picture is
+[runs/top_closure.png](runs/top_closure.png).
 
 ## Status
 
+Release 1.1 is in progress and not tagged. It makes the residual power
+read atomic (RPWR_HI returns bits taken with the RPWR_LO read, with a
+held flag in bit 31; [doc/interface.rst](doc/interface.rst), section
+"Register map") as a functional ECO on release 1.0's final databases,
+which `make` still builds and which are checked against
+[runs/release_1.0.sha256](runs/release_1.0.sha256) first. The release
+note is [doc/release.rst](doc/release.rst).
+
+* **Node: signed off.** `signoff run signoff/deq_node_rpwr_hold.toml`
+  gave SIGNOFF PASS (29 checks, `frozen`, `equiv` and `rtl` among them),
+  and SIGNOFF PASS with `--release` (30 checks). 32 cells added, none
+  moved, 192 nets rerouted; setup +11.0 ps at SS, hold +3.6 ps at FF.
+* **Top: not signed off.** `signoff run signoff/deq_top_rpwr_hold.toml`
+  fails `electrical` (two enable pins at 339.2 ps against 320 ps at SS),
+  `equiv` (`u_bridge.core_rdata[31]` alone, from a start state with two
+  state bits high), `rtl` (5,861 registers reported, cause not found) and
+  the mutants (25 of 30, as in release 1.0), each listed in
+  [signoff/pending](signoff/pending). The fixes of the first two are known
+  and not yet run.
+* `make signoff` from a clean checkout, the top's `--release` run and the
+  tag v1.1 have not run yet.
+* Known stale comment: `constraints/deq_top_nodes.sdc` still says that the
+  nodes' views carry no transition limit and names a removed ECO round. It
+  is an input of release 1.0's frozen stages, so it waits for the next
+  base change.
+
 Release 1.0 is the commit tagged `v1.0`, with figures from commit
 777e59f, reproduced exactly by `make signoff` from a clean checkout of
-1b5effd. The node is signed off: `signoff run signoff/deq_node.toml` ended with
-SIGNOFF PASS in `make signoff` (28 checks) and with `--release` (29
-checks), both from the clean checkout. The top is not: in `make signoff` it reads SIGNOFF OPEN, with
-every check passing but the mutants (25 of 30 caught against 26,
-`signoff/pending`), and its `--release` run, which accepts no open item,
-ends with SIGNOFF FAIL on that same item. Every own check passes on these
-databases, the bump-to-instance drop among them. The RTL is frozen.
-The release note is [doc/release.rst](doc/release.rst).
+1b5effd. Its node is signed off; its top reads SIGNOFF OPEN with the
+mutants alone open. The rest of this README gives release 1.0's figures
+unless a row names release 1.1.
 
 Open items:
 
@@ -91,6 +116,9 @@ figures equal those of every run since commit fa32866.
 | release bars (`--release`) | nothing open | node SIGNOFF PASS (29 checks, on commit dcef9a0); top: SIGNOFF FAIL on the mutants alone (29 checks pass; 25 of 30, 83.3% against 85%) | `signoff run --release`, top 777e59f, node dcef9a0; both again from a clean checkout of 1b5effd with the same result ([runs/closure.rst](runs/closure.rst)) | node met; top open |
 | build from a clean checkout | `make signoff` exits 0 | node SIGNOFF PASS; top SIGNOFF OPEN with the mutants alone open; every own check passed; final databases equal to 777e59f's; 4 h 23 min | `make signoff`, clean checkout of 1b5effd ([runs/closure.rst](runs/closure.rst)) | met |
 | hand-off views | built and checked | 23 files, every check passed | `make handoff` in `make signoff`, 777e59f ([runs/handoff.rst](runs/handoff.rst)) | met |
+| release 1.1, node ECO (`rpwr_hold`) | SIGNOFF PASS, cells moved 0 | SIGNOFF PASS, 29 checks (`frozen`, `equiv`, `rtl` among them), `--release` 30 checks; 32 cells added, 192 nets rerouted; setup +11.0 ps, hold +3.6 ps | `signoff run signoff/deq_node_rpwr_hold.toml` ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met |
+| release 1.1, top ECO (`rpwr_hold`) | every check but the mutants | SIGNOFF FAIL: 26 pass; `electrical` (2 pins at 339.2 ps against 320 ps), `equiv` (1 register), `rtl` (cause not found) and mutants (25 of 30) fail; 63 cells added, 0 moved; setup +5.2 ps, hold +5.9 ps | `signoff run signoff/deq_top_rpwr_hold.toml` ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | open (`signoff/pending`) |
+| release 1.1, own checks | every one passes | IR sum, floorplan, SLVT, hops, reset from an unknown state, scan shift pass; flat timing met but fails on 56 unloaded drivers without parasitics; hand-off built, its check fails on the same nets in the node's SPEF | ECO databases ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | flat timing open |
 
 ## Node views and the top's flow
 
@@ -154,7 +182,17 @@ sign-off of both levels, and the floorplan and scan check of the placed
 node. It passed from a clean clone of commit 777e59f (9 steps passed,
 0 failed, 13 minutes with the top's release run beside it).
 
-`make signoff` rebuilds both levels to GDS (the node with its ECO stage,
+`make signoff` builds release 1.1: release 1.0's databases as below,
+their check against `runs/release_1.0.sha256`, the patched copies and
+their synthesis, the node's and then the top's ECO stage
+(`eco/rpwr_hold/rpwr_hold.mk`) and the node's views between them, the
+ECO configurations' supply tables, and then `scripts/signoff_rpwr_hold.sh`,
+which runs the sign-off command on both ECO configurations, the own checks
+on the ECO's databases and `make handoff` from them. `make
+rpwr-hold-bench-release` shows the patched bench failing on the release
+1.0 RTL.
+
+`make signoff-1.0` rebuilds release 1.0's levels to GDS (the node with its ECO stage,
 `make node-eco`, and its views, the top with `make top-closure-eco`),
 regenerates the two supply tables in `signoff/` and fails if they differ
 from the committed ones, and then runs `scripts/signoff_all.sh`: the
@@ -167,7 +205,7 @@ count; `NUM_CORES` on make's command line overrides them all. Every
 stage's stamp holds the hash of its command and of its inputs' contents,
 so a stage runs again when its inputs change.
 
-For release 1.0, `make signoff` ran from a clean checkout of commit
+For release 1.0, `make signoff` (now `make signoff-1.0`) ran from a clean checkout of commit
 1b5effd (the release's design, constraints and flow) with an empty
 `build/` and SIGNOFF_CORES=8. It took 4 h 23 min and exited with status
 0: node SIGNOFF PASS, top SIGNOFF OPEN with the mutants alone open, and
