@@ -312,3 +312,21 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 5,170
+   * - ECO ``rpwr_hold`` on the top, full reroute and swaps, third version (``load_rdata`` for the state), sign-off
+     - top
+     - SIGNOFF FAIL: electrical (744 ps on the total's wires), equiv (14 registers), rtl, mutants; led to the fourth version (:doc:`rpwr_hold`)
+     - met (slack check 36 of 36 items); its figure was not kept, the fourth version's run replacing the report
+     - not read
+     - not read
+     - 0
+     - 0
+     - not read
+   * - ECO ``rpwr_hold``, own checks on the fourth version's databases
+     - both
+     - IR sum, floorplan, SLVT, hops, reset, scan shift PASS; flat timing and the hand-off's check FAIL on unloaded drivers (:doc:`rpwr_hold`)
+     - +4.9 (flat, func)
+     - not read
+     - +3.9 (flat, FF)
+     - not read
+     - not run
+     - not read

@@ -116,9 +116,9 @@ figures equal those of every run since commit fa32866.
 | release bars (`--release`) | nothing open | node SIGNOFF PASS (29 checks, on commit dcef9a0); top: SIGNOFF FAIL on the mutants alone (29 checks pass; 25 of 30, 83.3% against 85%) | `signoff run --release`, top 777e59f, node dcef9a0; both again from a clean checkout of 1b5effd with the same result ([runs/closure.rst](runs/closure.rst)) | node met; top open |
 | build from a clean checkout | `make signoff` exits 0 | node SIGNOFF PASS; top SIGNOFF OPEN with the mutants alone open; every own check passed; final databases equal to 777e59f's; 4 h 23 min | `make signoff`, clean checkout of 1b5effd ([runs/closure.rst](runs/closure.rst)) | met |
 | hand-off views | built and checked | 23 files, every check passed | `make handoff` in `make signoff`, 777e59f ([runs/handoff.rst](runs/handoff.rst)) | met |
-| release 1.1, node ECO (`rpwr_hold`) | SIGNOFF PASS, cells moved 0 | SIGNOFF PASS, 29 checks (`frozen`, `equiv`, `rtl` among them), `--release` 30 checks; 32 cells added, 192 nets rerouted; setup +11.0 ps, hold +3.6 ps | `signoff run signoff/deq_node_rpwr_hold.toml` ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met |
-| release 1.1, top ECO (`rpwr_hold`) | every check but the mutants | SIGNOFF FAIL: 26 pass; `electrical` (2 pins at 339.2 ps against 320 ps), `equiv` (1 register), `rtl` (cause not found) and mutants (25 of 30) fail; 63 cells added, 0 moved; setup +5.2 ps, hold +5.9 ps | `signoff run signoff/deq_top_rpwr_hold.toml` ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | open (`signoff/pending`) |
-| release 1.1, own checks | every one passes | IR sum, floorplan, SLVT, hops, reset from an unknown state, scan shift pass; flat timing met but fails on 56 unloaded drivers without parasitics; hand-off built, its check fails on the same nets in the node's SPEF | ECO databases ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | flat timing open |
+| release 1.1, node ECO (`rpwr_hold`) | SIGNOFF PASS, cells moved 0 | SIGNOFF PASS, 29 checks (`frozen`, `equiv`, `rtl` among them), `--release` 30 checks; 32 cells added, 192 nets rerouted; setup +11.0 ps, hold +3.6 ps | `signoff run signoff/deq_node_rpwr_hold.toml` on the node ECO of 1346d67 (node scripts unchanged since), `--release` with the goals of eb0177b ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met |
+| release 1.1, top ECO (`rpwr_hold`) | every check but the mutants | SIGNOFF FAIL: 26 pass; `electrical` (2 pins at 339.2 ps against 320 ps), `equiv` (1 register), `rtl` (cause not found) and mutants (25 of 30) fail; 63 cells added, 0 moved; setup +5.2 ps, hold +5.9 ps | `signoff run signoff/deq_top_rpwr_hold.toml` on the top ECO of eb0177b ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | open (`signoff/pending`) |
+| release 1.1, own checks | every one passes | IR sum, floorplan, SLVT, hops, reset from an unknown state, scan shift pass; flat timing met but fails on 56 unloaded drivers without parasitics; hand-off built, its check fails on the same nets in the node's SPEF | own checks on the ECO databases of eb0177b ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | flat timing and hand-off check open |
 
 ## Node views and the top's flow
 
