@@ -285,12 +285,19 @@ memories' typical views, the top's SPEF and each node's SPEF by
 ``read_spef -path``, and the top's constraints with ``::clock_tree_built``
 set, so that clocks are propagated and the port budgets count from the
 built tree. A run fails on negative setup or hold slack, on an unlinked
-cell, on a net without parasitics, on an error in the constraints and on
-a time-out. ``--node`` times the node alone against its own constraints.
-``--selftest`` runs the chosen level once clean, in func mode at the fast
-corner, and then with a missing SPEF, an
-unlinked cell, a tightened clock, a constraint naming a port that does not
-exist and a 20-second time limit, each of which must fail.
+cell, on a loaded net without parasitics, on an error in the constraints
+and on a time-out. Two kinds of driver have no parasitics by nature and
+are counted apart in the report: an output with no net (the clock tree's
+dummy loads) and an output whose net reaches no other leaf pin and no
+port, which has no wire and which extraction leaves out (the ECO's
+release inverters whose only load moved to the hold register). The loads
+are counted through the hierarchy, so a node's output that the top reads
+is a loaded net. ``--node`` times the node alone against its own
+constraints. ``--selftest`` runs the chosen level once clean, in func mode
+at the fast corner, and then with a missing SPEF, the SPEF without the
+first net that has a load, an unlinked cell, a tightened clock, a
+constraint naming a port that does not exist and a 20-second time limit,
+each of which must fail.
 
 
 Clock figures

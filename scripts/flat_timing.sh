@@ -212,8 +212,14 @@ first_netlist=${FLAT_NETLISTS%% *}
 sed -E '0,/^ *[A-Za-z0-9]+_ASAP7_75t_[LR] /s//  NOCELLx1_ASAP7_75t_R /' "$first_netlist" > "$scratch/unlinked.v"
 sed -E 's/^set clk_period 904\.2$/set clk_period 300.0/' "$FLAT_SDC" > "$scratch/tight.sdc"
 sed -E 's/^(set_load .*)$/\1\nset_input_delay 0.0 -clock clk [get_ports no_such_port]/' "$FLAT_SDC" > "$scratch/unknown_port.sdc"
+# the parasitics without the first net that has a load: its driver must
+# fail, as a driver without a load does not
+awk '/^\*D_NET/ { held = 1; section = ""; loaded = 0 }
+  held { section = section $0 "\n"; if ($1 == "*I" && $3 == "I") loaded = 1 }
+  held && /^\*END/ { held = 0; if (loaded && !dropped) { dropped = 1 } else { printf "%s", section }; next }
+  !held { print }' "$FLAT_SPEF" > "$scratch/dropped.spef"
 if cmp -s "$FLAT_SDC" "$scratch/tight.sdc" || cmp -s "$FLAT_SDC" "$scratch/unknown_port.sdc" \
-  || cmp -s "$first_netlist" "$scratch/unlinked.v"; then
+  || cmp -s "$first_netlist" "$scratch/unlinked.v" || cmp -s "$FLAT_SPEF" "$scratch/dropped.spef"; then
   echo "selftest: WRONG, an input could not be broken"
   exit 1
 fi
@@ -221,6 +227,7 @@ fi
 broken intact
 echo "selftest intact: $(grep -h -E "^ *(PASS|FAIL) " "$scratch/intact/summary.txt" | sed 's/^ *//')"
 expect_failure missing_spef "error: cannot read .*missing\.spef" FLAT_SPEF=$scratch/missing.spef
+expect_failure dropped_net "error: [0-9]+ drivers without parasitics" FLAT_SPEF=$scratch/dropped.spef
 expect_failure unlinked "error: [0-9]+ unlinked cells" \
   FLAT_NETLISTS="$scratch/unlinked.v${FLAT_NETLISTS#"$first_netlist"}"
 expect_failure tight_clock "error: negative setup slack" FLAT_SDC=$scratch/tight.sdc

@@ -167,7 +167,33 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
   finish
 }
 note "parasitics: $unannotated unannotated and $partial partially annotated drivers"
+# A driver whose net reaches no other leaf pin and no port has no wire,
+# and extraction writes no net for it (an ECO leaves such a driver where
+# it takes its only load away and removes no base cell). It is counted
+# apart; a driver with a load and no parasitics fails the check.
+proc flat::loads {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return -1
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    return -1
+  }
+  # every pin of the net through the hierarchy: leaf pins and top ports
+  set count 0
+  set pins [$net connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![$other is_hierarchical] && [get_full_name $other] ne [get_full_name $pin]} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
 set missing {}
+set unloaded {}
 set unconnected 0
 set start [string first "unannotated drivers." $text]
 set end [string first "partially unannotated drivers." $text]
@@ -176,15 +202,22 @@ foreach name [regexp -all -inline -line {^ \S.*$} $listed] {
   set name [string trim $name]
   if {[dict exists $floating $name]} {
     incr unconnected
+  } elseif {[flat::loads $name] == 0} {
+    lappend unloaded $name
   } else {
     lappend missing $name
   }
 }
-if {$unconnected + [llength $missing] != $unannotated} {
-  fail "the annotation report lists [expr {$unconnected + [llength $missing]}] of $unannotated drivers"
+set counted [expr {$unconnected + [llength $unloaded] + [llength $missing]}]
+if {$counted != $unannotated} {
+  fail "the annotation report lists $counted of $unannotated drivers"
 }
 if {$unconnected} {
   note "parasitics: $unconnected unannotated drivers have no net"
+}
+if {[llength $unloaded]} {
+  note "parasitics: [llength $unloaded] unannotated drivers have no load"
+  note [first_lines [join $unloaded "\n"] 10]
 }
 if {[llength $missing]} {
   note [first_lines [join $missing "\n"] 20]

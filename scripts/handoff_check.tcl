@@ -68,6 +68,26 @@ if {$step eq "views"} {
     }
   }
 } else {
+  # the other leaf pins and ports on a driver's net, through the hierarchy:
+  # a driver with none has no wire, and extraction writes no net for it (an
+  # ECO leaves such a driver where it takes its only load away)
+  proc loads {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      return -1
+    }
+    set count 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {![$other is_hierarchical] && [get_full_name $other] ne [get_full_name $pin]} {
+        incr count
+      }
+    }
+    $pins finish
+    return $count
+  }
+
   # netlist, constraints of the mode and parasitics, at the slow corner
   set libs $::env(WC_NLDM_LIB_FILES)
   set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) [lsearch -all -inline -not $::env(ADDITIONAL_LEFS) */deq_node.lef]]
@@ -98,6 +118,7 @@ if {$step eq "views"} {
       read_spef -name $corner [file join $folder ${design}_$corner.spef]
       with_output_to_variable text [list report_parasitic_annotation -name $corner -report_unannotated]
       set loose 0
+      set unloaded 0
       set bare 0
       foreach line [split $text "\n"] {
         if {[regexp {^\s+(\S+)$} $line -> name]} {
@@ -106,15 +127,17 @@ if {$step eq "views"} {
           set pins [get_pins -quiet $name]
           if {[llength $pins] && [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $pins] NULL] eq ""} {
             incr loose
+          } elseif {[llength $pins] == 1 && [loads $pins] == 0} {
+            incr unloaded
           } else {
             incr bare
           }
         }
       }
-      if {![regexp {Found (\d+) unannotated drivers} $text -> count] || $count != $bare + $loose} {
+      if {![regexp {Found (\d+) unannotated drivers} $text -> count] || $count != $bare + $loose + $unloaded} {
         fail "the annotation report of ${design}_$corner.spef was not understood"
       }
-      puts "handoff_check: ${design}_$corner.spef read, $bare driven nets without parasitics, $loose unconnected drivers"
+      puts "handoff_check: ${design}_$corner.spef read, $bare driven nets without parasitics, $loose unconnected drivers, $unloaded drivers without a load"
       if {$bare} {
         fail "${design}_$corner.spef leaves $bare nets without parasitics"
       }

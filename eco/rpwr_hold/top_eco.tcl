@@ -30,6 +30,10 @@ foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
 set write_n [deepest [output_net u_bridge/core_write\$_DFF_P_]]
 set decode [deepest [output_net "u_bridge/core_state\\\[2\\\]\$_DFF_P_"]]
 set decode [inverted $decode u_bridge/eco_decode]
+# The read data's mux puts CORE_BUS_REQ ahead of CORE_DECODE, so the flag's
+# decode excludes it by core_state[1]'s inverting output: the two bits are
+# never high together, but equivalence is judged from every start state.
+set bus_req_n [deepest [output_net "u_bridge/core_state\\\[1\\\]\$_DFF_P_"]]
 set reset_tree [net_tree [net core_rst_n] 1]
 
 # load and read decode
@@ -71,8 +75,8 @@ foreach word {low high} {
 }
 add_cell u_bridge/eco_low_access AND2x2_ASAP7_75t_R \
   [list A [net u_bridge/rpwr_low_word] B $decode Y [new_net u_bridge/rpwr_low_access]]
-add_cell u_bridge/eco_high NAND2x1_ASAP7_75t_R \
-  [list A [net u_bridge/rpwr_high_word] B $decode Y [new_net u_bridge/rpwr_high_n]]
+add_cell u_bridge/eco_high NAND3x1_ASAP7_75t_R \
+  [list A [net u_bridge/rpwr_high_word] B $decode C $bus_req_n Y [new_net u_bridge/rpwr_high_n]]
 
 # the pins at which the release reads rpwr_total[43:32] into core_rdata, one
 # a bit within u_bridge, and the hold register's places beside them
@@ -116,18 +120,33 @@ dict for {bit read} $reads {
 # value otherwise, 0 in reset. The total is taken from the net that reached
 # the read pin, which the release buffered down the spine, and the hold
 # register's true value from the inverter that the read pin now takes.
+#
+# A group more than 100 um from the read data's bit 31, by which the
+# access is decoded, takes the access through a repeater half way: driven
+# straight over the 200 um, the far group's enables saw 339 ps of
+# transition at SS against the 320 ps limit, and the wire was the worst
+# setup path before the flavor swaps.
 set flops {}
 set seeds {}
+lassign [pin_place [$rdata31 findITerm D]] access_x access_y
 for {set index 0} {$index < [llength $groups]} {incr index} {
   lassign [lindex $groups $index] x y members
+  set access [net u_bridge/rpwr_low_access]
+  if {abs($access_x - $x) + abs($access_y - $y) > 100.0 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+    set repeater [add_cell u_bridge/eco_low_access_$index BUFx4f_ASAP7_75t_R \
+      [list A $access Y [new_net u_bridge/rpwr_low_access_$index]]]
+    dict set seeds $repeater [list [expr {($access_x + $x) / 2}] [expr {($access_y + $y) / 2}]]
+    set access [net u_bridge/rpwr_low_access_$index]
+    puts "rpwr_hold: repeater [$repeater getName] for group $index"
+  }
   set reset [reset_net $reset_tree 1 * [list $x $y]]
   set reset_n [inverted $reset u_bridge/eco_reset_$index]
   set load [new_net u_bridge/rpwr_load_$index]
   set keep [new_net u_bridge/rpwr_keep_$index]
   dict set seeds [add_cell u_bridge/eco_load_$index AND2x2_ASAP7_75t_R \
-    [list A [net u_bridge/rpwr_low_access] B $reset Y $load]] [list $x $y]
+    [list A $access B $reset Y $load]] [list $x $y]
   dict set seeds [add_cell u_bridge/eco_keep_$index NOR2x2_ASAP7_75t_R \
-    [list A [net u_bridge/rpwr_low_access] B $reset_n Y $keep]] [list $x $y]
+    [list A $access B $reset_n Y $keep]] [list $x $y]
   puts "rpwr_hold: enables [$load getName], [$keep getName] for [llength $members] bits"
 
   foreach bit $members {
@@ -184,7 +203,9 @@ repair_new_hold [file join $::env(RESULTS_DIR) 6_final.spef] 3.0 {u_bridge/core_
 check_placement -verbose
 annotate [file join $::env(RESULTS_DIR) 6_final.spef]
 report_new_paths {u_bridge/core_rdata*}
+# a trial at placement: the placed database, for the logic checks alone
 if {[info exists ::env(RPWR_HOLD_PLACE_ONLY)]} {
+  orfs_write_db $::env(RESULTS_DIR)/rpwr_hold_placed.odb
   exit
 }
 
