@@ -32,24 +32,26 @@ What was run
 The node's ECO is signed off: ``signoff run
 signoff/deq_node_rpwr_hold.toml`` gave SIGNOFF PASS with 29 checks,
 ``frozen``, ``equiv`` and ``rtl`` among them, and ``--release`` gave
-SIGNOFF PASS with 30. The top's ECO is not: its sign-off fails
-``electrical`` (two enable pins at 339.2 ps against 320 ps at SS),
-``equiv`` (``u_bridge.core_rdata[31]``, from a start state with two state
-bits high), ``rtl`` (5,861 registers reported, cause not found) and the
-mutants (25 of 30 against 26, as in release 1.0). The own checks pass but
-two: flat timing, which meets timing and fails its annotation rule on 56
-drivers that the ECO left with no load, and the hand-off's check, which
-fails on those nets in the node's SPEF. The patched bench fails on the release 1.0 RTL
-and passes on the patched RTL at both levels. Figures and the
-before-and-after tables are in :doc:`../runs/rpwr_hold`.
+SIGNOFF PASS with 30. The top's ECO, in its fifth version (commit
+822780d), passes every check but the mutants: ``signoff run
+signoff/deq_top_rpwr_hold.toml`` gave SIGNOFF OPEN with 29 checks passing,
+``frozen``, ``equiv``, ``rtl`` and ``electrical`` among them, and the
+mutants at 25 of 30 against 26, the same five survivors as release 1.0's
+top. ``signoff run --release`` on it gave SIGNOFF FAIL on the mutants alone,
+with 30 checks passing, as release 1.0's top did. Every own check passes on the ECO's databases,
+flat timing and the hand-off's check among them, and the hand-off built
+twice gave the same manifest (``runs/rpwr_hold_handoff.tsv``). The
+patched bench fails on the release 1.0 RTL and passes on the patched RTL
+at both levels. Figures and the before-and-after tables are in
+:doc:`../runs/rpwr_hold`.
 
 What is open
 ~~~~~~~~~~~~
 
-Release 1.1 is not tagged. Open are the top's four failing checks, the
-flat timing rule and the hand-off's check above (``signoff/pending``), ``make signoff`` from a clean
-checkout, which builds the base, checks it, builds both ECOs and signs
-them off, and the top's ``--release`` run. The runs above were made in a
+Release 1.1 is not tagged. Open are the top's mutants
+(``signoff/pending``), as in release 1.0, and ``make signoff`` from a
+clean checkout, which builds the base, checks it, builds both ECOs and
+signs them off with the own checks. The runs above were made in a
 checkout whose ``build/`` held the clean build of release 1.0, so the ECO
 stages ran on databases equal to the committed digests. Every timing and
 power figure rests on the fakeram's model and is an estimate.

@@ -133,8 +133,13 @@ data's clock gate enable reads ``core_state[2]`` (``CORE_DECODE``) and
      - two after each word's decode: ``core_addr`` comes from its clock
        gate's tree, about 100 ps ahead of the register tree's leaves at
        FF, and every path from it to the new flops passes there
-   * - 1 AND2x2, 1 NAND2
-     - the RPWR_LO access in ``CORE_DECODE``, and the RPWR_HI read
+   * - 1 AND2x2, 1 NAND3
+     - the RPWR_LO access in ``CORE_DECODE``, and the RPWR_HI read in
+       ``CORE_DECODE`` but not ``CORE_BUS_REQ`` (``core_state[1]``'s
+       inverting output), which the read data's mux puts first
+   * - 1 BUFx4f
+     - the access's repeater half way to the far group of read pins, 200 um
+       down the spine
    * - 2 AND2x2, 2 NOR2x2
      - the load and keep enables, one pair for each of the two groups of
        read pins, with the reset, which arrives late on its tree, joining
@@ -166,9 +171,9 @@ flop outputs, 744 ps of transition at SS and 47.0 fF against 46.08 fF) and
 ``equiv`` on all 14 new and changed registers, because ``load_rdata`` is
 also high in ``CORE_BUS_REQ``, a state that the read pairs never reach but
 that the check, comparing next states from every start state, counts.
-Its ``rtl`` check failed on 5,861 registers, which the fourth version, the
-one committed, does not repeat (below). The fourth takes the total from
-the net that reached the read pin and ``CORE_DECODE`` from its state bit.
+Its ``rtl`` check failed on 5,861 registers, as the fourth version's did
+(below). The fourth takes the total from the net that reached the read
+pin and ``CORE_DECODE`` from its state bit.
 
 Hold at the new flops and at the flops that read them is repaired by the
 script itself, on the release's extracted parasitics with the changed nets
@@ -194,22 +199,38 @@ was killed for memory at 33 GB beside the node's release run, and was run
 again alone. The stage took 40.5 minutes from the release database to
 GDS, against about two hours from synthesis for the release's top.
 
-The fourth version added 63 cells (table above) with the three hold
+The fourth version added 63 cells with the three hold
 buffers that the script placed, and its route and swaps took 44 minutes:
 seven router passes (9,929, 741, 385, 7, 1, 1, 0 markers) in 26.8 minutes,
 then 19 cells to SLVT and 3 to a slower flavor, which took setup from
 -70.9 ps to +10.4 ps and hold from +3.6 ps to +5.9 ps in the step's own
 timing. The worst path before the swaps ran from ``core_addr`` through the
 decode and the RPWR_LO access's 200 um wire (32 fF, 266 ps at SS) to the
-far group's enables.
+far group's enables. Its sign-off (below) failed ``electrical`` on that
+wire and ``equiv`` on ``core_rdata[31]``.
+
+The fifth version, the one committed, makes the two changes that the
+fourth's sign-off called for: the RPWR_HI decode becomes a NAND3 that also
+takes ``core_state[1]``'s inverting output, and a group more than 100 um
+from the read data's bit 31 takes the access through a BUFx4f placed half
+way, at (128.6, 486.8) um, between the access at the bridge and the far
+group at y = 397 um. It added 64 cells (table above). A placement trial
+(``RPWR_HOLD_PLACE_ONLY=1``, which also writes the placed database) ran
+``signoff run --only equiv,rtl`` on that database first: both passed, in
+82 s. The route and swaps took 43.3 minutes: seven router passes (10,019,
+696, 370, 15, 3, 3, 0 markers) in 28.0 minutes on 10 threads and a peak
+of 33.5 GB, then 29 cells to SLVT and one to a slower flavor, which took
+setup from -23.5 ps to +15.7 ps and hold from +3.7 ps to +5.8 ps in the
+step's own timing. The worst path before the swaps is the same one, now
+through the repeater: the access drives 17.7 fF at 147 ps and the
+repeater 20.1 fF at 93 ps, against one wire of 32 fF at 266 ps before.
 
 Sign-off
 --------
 
-``signoff run signoff/deq_top_rpwr_hold.toml -j 14 --record`` ended with
-SIGNOFF FAIL: 26 checks passed, ``frozen``, ``slack``, ``clocks``,
-``gatesim``, ``routing``, ``lvs``, ``drc`` and ``ir`` among them, and four
-failed::
+The fourth version's run (``signoff run signoff/deq_top_rpwr_hold.toml -j
+14 --record`` on the script of eb0177b) ended with SIGNOFF FAIL: 26 checks
+passed and four failed::
 
     FAIL  electrical   11 of 13 items passed
             fail slew/func/SS: 2 pins over; worst u_bridge/eco_keep_0/A 0.3392 ns (at most 0.32), u_bridge/eco_load_0/A 0.339 ns (at most 0.32)
@@ -221,28 +242,56 @@ failed::
     FAIL  mutants      1 of 2 items passed
             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
 
-* ``electrical``: the RPWR_LO access's AND2x2 drives the far group's two
-  enables over 200 um; a larger driver or a repeater by the group is the
-  next change.
-* ``equiv``: the flag's OR into ``core_rdata[31]`` reads ``CORE_DECODE``
+* ``electrical``: the RPWR_LO access's AND2x2 drove the far group's two
+  enables over 200 um.
+* ``equiv``: the flag's OR into ``core_rdata[31]`` read ``CORE_DECODE``
   without excluding ``CORE_BUS_REQ``, which the read data's mux puts
   first. The two state bits are never high together, but the check
-  compares next states from every start state. The next change adds
-  ``core_state[1]`` to the RPWR_HI decode.
-* ``rtl``: the same 5,861 registers as in the third version, release
-  1.0's own among them (``u_bridge.bus_addr``), with 86 of the RTL's and
-  62 of the netlist's registers unmatched, while ``equiv`` against the
-  patched synthesis differs in one register and the node's ``rtl`` passes
-  on the same sources. Its cause was not found in this run.
+  compares next states from every start state.
+* ``rtl``: 86 of the RTL's registers and 62 of the netlist's were left
+  unmatched, among them the reset synchronizers' ``u_reset.core_line``
+  and ``node_line``, whose netlist around them differs from release
+  1.0's, which passed, only in one scan input and one buffer's flavor
+  (the two ``final.v`` compared). Every register that those resets reach
+  then read as differing. The fifth version, whose only logic change is
+  the RPWR_HI decode, passes ``rtl`` with every register matched, so the
+  failure followed from the one register that ``equiv`` found. How the
+  check's matching came to fail on it was not traced.
 * ``mutants``: drawn again on the patched RTL, the same five survivors as
   release 1.0's top, none in the ECO's logic.
 
-These stand in ``signoff/pending`` as rows of ``deq_top_rpwr_hold``. The
-two fixes above were not run, so the committed script is the one that
-made these figures.
+The fifth version's run (``signoff run signoff/deq_top_rpwr_hold.toml -j
+14 --record``, 31 minutes) ended with SIGNOFF OPEN: 29 checks passed,
+``frozen``, ``equiv``, ``rtl``, ``electrical``, ``slack``, ``clocks``,
+``gatesim``, ``routing``, ``lvs``, ``drc``, ``ir`` and ``goals`` among
+them, and the mutants open under their pending row::
+
+    OPEN  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF OPEN deq_top_rpwr_hold (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+A run before it, with the pending rows of ``electrical``, ``equiv`` and
+``rtl`` still in place, passed those three checks' items and failed each
+on its pending row alone ("nothing fails under the pending row ...:
+remove the row"); the rows were removed and the run repeated. The
+mutants' survivors are the same five as release 1.0's top and stay under
+the row ``deq_top_rpwr_hold:mutants:all``.
+
+``signoff run signoff/deq_top_rpwr_hold.toml -j 14 --release --out
+build/signoff/deq_top_rpwr_hold_release`` (28 minutes) then ended with
+SIGNOFF FAIL on the mutants alone, 30 checks passing (``record`` among
+them), as release 1.0's top's release run did::
+
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL deq_top_rpwr_hold (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
 
 Own checks on the ECO's databases
 ---------------------------------
+
+On the fifth version's databases, with the commands of
+``scripts/signoff_rpwr_hold.sh`` after its two sign-off steps (the node's
+sign-off was not run again, since the node's databases did not change):
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +300,10 @@ Own checks on the ECO's databases
      - result
    * - ``make check-ir-sum`` (bump to instance, 1.25x)
      - PASS: VDD 1.441%, VSS 1.769% against 3%; node 0.476%
+   * - ``scripts/ir_maps.py``
+     - the six maps in ``runs/rpwr_hold/ir/``
    * - ``make check-floorplan-node``, ``check-floorplan-top``
-     - PASS, 8 and 9 chains, every scan flop on a chain
+     - PASS, 8 and 9 chains, every scan flop on a chain (3,503 and 7,274)
    * - ``make check-slvt``
      - PASS: node 0.2%, top 0.8% of cells SLVT against 28%
    * - ``make check-hops``
@@ -263,22 +314,41 @@ Own checks on the ECO's databases
      - PASS: node chain 0 446 flops; top chains 4,464, 4,392, 4,384,
        4,397, 4,393, 4,391, 4,392, 4,392 and 93
    * - ``make check-flat-timing``
-     - FAIL on its annotation rule alone: 56 drivers without parasitics,
-       the node's seven release inverters that the ECO left with no load,
-       in each of the eight nodes, whose nets the extraction leaves out.
-       Timing met: func setup +4.9 ps at SS, hold +3.9 ps at FF; shift
-       setup +146.9 ps, hold +8.5 ps at FF
+     - PASS: func setup +12.0 ps at SS, hold +3.9 ps at FF (inside
+       ``u_node2``, into a memory's write data); shift setup +146.3 ps at
+       SS, hold +7.3 ps at FF. 56 drivers have no load and no parasitics
+       (below)
    * - ``make handoff`` (with its pin order check)
-     - built: 24 files and the manifest, GDS and SPEF time stamps cleared
-       and the node's SDC derates sorted. Its check fails on the node's
-       SPEF alone: 7 nets without parasitics, the same unloaded inverters'
-       nets. A second build to show that the manifest repeats was not run
+     - PASS: 24 files and the manifest; a second build into another
+       folder gave the same manifest, every file equal by SHA-256 (below)
+
+The node's seven release inverters that fed the read pins which moved to
+the hold register (``u_regs/_1069_``, ``_1084_``, ``_1100_``, ``_1116_``,
+``_1130_``, ``_1147_``, ``_1175_``) keep their place with no load, since
+the ECO removes no cell, and extraction writes no net for them. On the
+fourth version, flat timing failed its annotation rule on these 56
+drivers (seven in each node) and the hand-off check on the same seven
+nets of the node's SPEF. Both checks now count a driver whose net reaches
+no other leaf pin and no port, through the hierarchy, apart from the
+drivers with loads, and still fail on a loaded driver without parasitics:
+``flat_timing.sh --selftest`` on these databases failed as it should on a
+SPEF with the first loaded net taken out ("1 drivers without
+parasitics"), with its other five broken inputs, and ``make
+check-handoff-selftest`` found all seven of its planted faults, the
+dropped net of the node's fast SPEF among them.
+
+The hand-off was built twice from the same databases, into
+``build/handoff`` and ``build/handoff_repeat``, and the two manifests are
+equal, so the GDS and SPEF time stamps and the SDC derate order no longer
+move the manifest. ``runs/rpwr_hold_handoff.tsv`` is that manifest, as
+``make handoff`` wrote it, for holding a rebuild of release 1.1 to it.
 
 Before and after
 ----------------
 
 Figures of ``signoff run`` on release 1.0's databases (``make signoff``
-of 1b5effd) and on the ECO's (the runs above). They rest on the fakeram's
+of 1b5effd) and on the ECO's (the node's run and the top's fifth version
+above). They rest on the fakeram's
 model and are estimates.
 
 .. list-table::
@@ -293,12 +363,12 @@ model and are estimates.
      - 
      - 32, 0, 0
      - 
-     - 63, 0, 7
+     - 64, 0, 17
    * - nets rerouted
      - 
      - 192
      - 
-     - 18,157
+     - 18,641
    * - registers
      - 3,493
      - 3,503
@@ -308,32 +378,32 @@ model and are estimates.
      - +11.2 / +5,507.0 ps
      - +11.0 / +5,506.8 ps
      - +6.8 / +154.1 ps
-     - +5.2 / +154.7 ps
+     - +11.7 / +152.9 ps
    * - setup at FF, ``func``
      - +194.0 ps
      - +194.0 ps
      - +192.8 ps
-     - +160.6 ps
+     - +159.8 ps
    * - hold at FF, both modes
      - +3.5 ps
      - +3.6 ps
      - +6.3 ps
-     - +5.9 ps
+     - +5.8 ps
    * - hold at SS, ``func``
      - +40.2 ps
      - +40.1 ps
      - +14.0 ps
-     - +14.2 ps
+     - +12.6 ps
    * - port register skew
      - 12.2 ps
      - 12.2 ps
      - 33.7 ps
-     - 34.0 ps
+     - 32.8 ps
    * - clock-pin slew at TT
      - 37.4 ps
      - 37.4 ps
      - 57.1 ps
-     - 57.6 ps
+     - 56.5 ps
    * - power
      - 40.84 mW
      - 40.85 mW
@@ -348,4 +418,4 @@ model and are estimates.
      - 47 to 51 min, synthesis to views
      - 15.5 min, and 2 min of views
      - about 2 h, synthesis to swaps
-     - 44 min
+     - 43 min

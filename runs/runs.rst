@@ -330,3 +330,48 @@ for the bench, coverage and mutants, :doc:`function`.
      - not read
      - not run
      - not read
+   * - ECO ``rpwr_hold`` on the top, fifth version (RPWR_HI decode with ``core_state[1]``, access repeater), placement trial with ``--only equiv,rtl`` on the placed database
+     - top
+     - equiv and rtl PASS (:doc:`rpwr_hold`)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+   * - ECO ``rpwr_hold`` on the top, fifth version, full reroute and swaps, sign-off with the electrical, equiv and rtl rows still pending
+     - top
+     - SIGNOFF FAIL on those three rows alone ("nothing fails under the pending row"), mutants open (:doc:`rpwr_hold`)
+     - +11.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 5,170
+   * - ECO ``rpwr_hold`` on the top, fifth version, sign-off, commit 822780d
+     - top
+     - SIGNOFF OPEN: 29 pass, mutants open (:doc:`rpwr_hold`)
+     - +11.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 5,170
+   * - ECO ``rpwr_hold``, own checks on the fifth version's databases, commit 822780d
+     - both
+     - all PASS, hand-off built twice with the same manifest (:doc:`rpwr_hold`)
+     - +12.0 (flat, func)
+     - not read
+     - +3.9 (flat, FF)
+     - not read
+     - not run
+     - not read
+   * - ECO ``rpwr_hold`` on the top, fifth version, ``--release``, commit 822780d
+     - top
+     - SIGNOFF FAIL on the mutants alone, 30 checks pass (:doc:`rpwr_hold`)
+     - +11.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 5,170

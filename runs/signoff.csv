@@ -43,17 +43,17 @@ deq_top,synth_cells,23591
 deq_top,timed_endpoints,36074
 deq_top,wire_length_um,765109
 deq_top_rpwr_hold,bench_subcarrier_cycles,128
-deq_top_rpwr_hold,cell_area_um2,5169.56
+deq_top_rpwr_hold,cell_area_um2,5169.75
 deq_top_rpwr_hold,core_area_um2,210810
 deq_top_rpwr_hold,die_area_um2,213125
 deq_top_rpwr_hold,excepted_endpoints,352
 deq_top_rpwr_hold,exceptions,10
-deq_top_rpwr_hold,hold_slack_ns,0.005896
+deq_top_rpwr_hold,hold_slack_ns,0.005779
 deq_top_rpwr_hold,max_delays_ns,0.9042
 deq_top_rpwr_hold,period_ns,0.9042
-deq_top_rpwr_hold,power_mw,332.064
-deq_top_rpwr_hold,setup_slack_ns,0.005237
+deq_top_rpwr_hold,power_mw,332.066
+deq_top_rpwr_hold,setup_slack_ns,0.011701
 deq_top_rpwr_hold,subcarriers_per_us,8.64
 deq_top_rpwr_hold,synth_cells,23691
 deq_top_rpwr_hold,timed_endpoints,36126
-deq_top_rpwr_hold,wire_length_um,765830
+deq_top_rpwr_hold,wire_length_um,765760

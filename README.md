@@ -12,12 +12,12 @@ in [doc/interface.rst](doc/interface.rst).
 ![routed top after ECO rpwr_hold: nodes, spine cells and the ECO's cells](runs/rpwr_hold_top.png)
 
 The routed top after ECO `rpwr_hold` (its `rpwr_hold` variant, built by
-the ECO scripts of the commit that added
-[runs/rpwr_hold.rst](runs/rpwr_hold.rst)'s top results): the eight nodes in two
+the ECO scripts of commit 822780d, the fifth version in
+[runs/rpwr_hold.rst](runs/rpwr_hold.rst)): the eight nodes in two
 columns (blue), the spine's flops (green), buffers (orange) and logic
-(grey), and the ECO's 63 cells as magenta marks by the bridge and by the
-residual power sums. Release 1.0's picture is
-[runs/top_closure.png](runs/top_closure.png).
+(grey), and the ECO's 64 cells as magenta marks by the bridge, by the
+residual power sums and, half way between them, the access's repeater.
+Release 1.0's picture is [runs/top_closure.png](runs/top_closure.png).
 
 ## Status
 
@@ -33,15 +33,20 @@ note is [doc/release.rst](doc/release.rst).
   gave SIGNOFF PASS (29 checks, `frozen`, `equiv` and `rtl` among them),
   and SIGNOFF PASS with `--release` (30 checks). 32 cells added, none
   moved, 192 nets rerouted; setup +11.0 ps at SS, hold +3.6 ps at FF.
-* **Top: not signed off.** `signoff run signoff/deq_top_rpwr_hold.toml`
-  fails `electrical` (two enable pins at 339.2 ps against 320 ps at SS),
-  `equiv` (`u_bridge.core_rdata[31]` alone, from a start state with two
-  state bits high), `rtl` (5,861 registers reported, cause not found) and
-  the mutants (25 of 30, as in release 1.0), each listed in
-  [signoff/pending](signoff/pending). The fixes of the first two are known
-  and not yet run.
-* `make signoff` from a clean checkout, the top's `--release` run and the
-  tag v1.1 have not run yet.
+* **Top: every check but the mutants.** `signoff run
+  signoff/deq_top_rpwr_hold.toml` on the ECO of 822780d gave SIGNOFF OPEN:
+  29 checks pass (`frozen`, `equiv`, `rtl`, `electrical`, `slack`,
+  `routing`, `lvs`, `drc`, `ir` and `goals` among them), and the mutants
+  (25 of 30 against 26, the same five survivors as release 1.0) stay open
+  in [signoff/pending](signoff/pending). 64 cells added, none moved;
+  setup +11.7 ps at SS, hold +5.8 ps at FF.
+* **Own checks: all pass** on the ECO's databases (IR sum, floorplan,
+  SLVT, hops, reset from an unknown state, scan shift, flat timing, pin
+  order, hand-off). The hand-off built twice gave the same manifest,
+  [runs/rpwr_hold_handoff.tsv](runs/rpwr_hold_handoff.tsv).
+* The top's `--release` run on the same ECO: SIGNOFF FAIL on the mutants
+  alone, 30 checks passing, as release 1.0's top.
+* `make signoff` from a clean checkout and the tag v1.1 have not run yet.
 * Known stale comment: `constraints/deq_top_nodes.sdc` still says that the
   nodes' views carry no transition limit and names a removed ECO round. It
   is an input of release 1.0's frozen stages, so it waits for the next
@@ -117,8 +122,8 @@ figures equal those of every run since commit fa32866.
 | build from a clean checkout | `make signoff` exits 0 | node SIGNOFF PASS; top SIGNOFF OPEN with the mutants alone open; every own check passed; final databases equal to 777e59f's; 4 h 23 min | `make signoff`, clean checkout of 1b5effd ([runs/closure.rst](runs/closure.rst)) | met |
 | hand-off views | built and checked | 23 files, every check passed | `make handoff` in `make signoff`, 777e59f ([runs/handoff.rst](runs/handoff.rst)) | met |
 | release 1.1, node ECO (`rpwr_hold`) | SIGNOFF PASS, cells moved 0 | SIGNOFF PASS, 29 checks (`frozen`, `equiv`, `rtl` among them), `--release` 30 checks; 32 cells added, 192 nets rerouted; setup +11.0 ps, hold +3.6 ps | `signoff run signoff/deq_node_rpwr_hold.toml` on the node ECO of 1346d67 (node scripts unchanged since), `--release` with the goals of eb0177b ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met |
-| release 1.1, top ECO (`rpwr_hold`) | every check but the mutants | SIGNOFF FAIL: 26 pass; `electrical` (2 pins at 339.2 ps against 320 ps), `equiv` (1 register), `rtl` (cause not found) and mutants (25 of 30) fail; 63 cells added, 0 moved; setup +5.2 ps, hold +5.9 ps | `signoff run signoff/deq_top_rpwr_hold.toml` on the top ECO of eb0177b ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | open (`signoff/pending`) |
-| release 1.1, own checks | every one passes | IR sum, floorplan, SLVT, hops, reset from an unknown state, scan shift pass; flat timing met but fails on 56 unloaded drivers without parasitics; hand-off built, its check fails on the same nets in the node's SPEF | own checks on the ECO databases of eb0177b ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | flat timing and hand-off check open |
+| release 1.1, top ECO (`rpwr_hold`) | every check but the mutants | SIGNOFF OPEN: 29 pass (`frozen`, `equiv`, `rtl`, `electrical` among them), mutants open (25 of 30); 64 cells added, 0 moved, 18,641 nets rerouted; setup +11.7 ps, hold +5.8 ps | `signoff run signoff/deq_top_rpwr_hold.toml` on the top ECO of 822780d ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met but the mutants (`signoff/pending`) |
+| release 1.1, own checks | every one passes | IR sum (VDD 1.441%, VSS 1.769%), floorplan, SLVT, hops, reset from an unknown state, scan shift, flat timing (func SS setup +12.0 ps, FF hold +3.9 ps; shift +146.3 / +7.3 ps), hand-off and its check pass; a second hand-off build gave the same manifest | own checks on the ECO databases of 822780d ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met |
 
 ## Node views and the top's flow
 
