@@ -342,6 +342,13 @@ The hand-off was built twice from the same databases, into
 equal, so the GDS and SPEF time stamps and the SDC derate order no longer
 move the manifest. ``runs/rpwr_hold_handoff.tsv`` is that manifest, as
 ``make handoff`` wrote it, for holding a rebuild of release 1.1 to it.
+``runs/rpwr_hold.sha256`` holds, in the same way, the SHA-256 of the ECO's
+final databases and netlists of this build (the node's ECO of 1346d67, the
+top's of 822780d) and of the top's flavor-swap mark, written by
+``sha256sum`` in ``build/``. ``make rpwr-hold-compare`` checks a build
+against both lists; it passed on this build, and failed as it should on a
+copy of each list with one entry changed (``6_final.odb: FAILED``, and a
+diff on ``deq_node.lef``'s size).
 
 Before and after
 ----------------

@@ -56,6 +56,19 @@ rpwr-hold-base-check: top-closure-eco node-eco
 
 .PHONY: rpwr-hold-node rpwr-hold-base-check
 
+# the ECO's final databases and the hand-off's manifest against those of
+# the build that gave runs/rpwr_hold.rst's figures: a rebuild that differs
+# is reported, and is not a sign-off failure (RPWR_HOLD_DIGESTS and
+# RPWR_HOLD_MANIFEST name other lists)
+RPWR_HOLD_DIGESTS ?= $(ROOT)/runs/rpwr_hold.sha256
+RPWR_HOLD_MANIFEST ?= $(ROOT)/runs/rpwr_hold_handoff.tsv
+
+rpwr-hold-compare:
+	cd $(BUILD) && sha256sum --check --strict $(RPWR_HOLD_DIGESTS)
+	diff $(RPWR_HOLD_MANIFEST) $(HANDOFF_DIR)/MANIFEST.tsv && echo "rpwr-hold-compare: hand-off manifest equal"
+
+.PHONY: rpwr-hold-compare
+
 # the node's views again, from its ECO, as in node-views
 RPWR_HOLD_VIEWS := $(BUILD)/node/rpwr_hold_views
 

@@ -195,7 +195,10 @@ ECO configurations' supply tables, and then `scripts/signoff_rpwr_hold.sh`,
 which runs the sign-off command on both ECO configurations, the own checks
 on the ECO's databases and `make handoff` from them. `make
 rpwr-hold-bench-release` shows the patched bench failing on the release
-1.0 RTL.
+1.0 RTL. `make rpwr-hold-compare` holds a rebuild's ECO databases to
+`runs/rpwr_hold.sha256` and its hand-off manifest to
+`runs/rpwr_hold_handoff.tsv`, the digests of the build that gave the
+release 1.1 figures; a difference is reported, not a sign-off failure.
 
 `make signoff-1.0` rebuilds release 1.0's levels to GDS (the node with its ECO stage,
 `make node-eco`, and its views, the top with `make top-closure-eco`),
