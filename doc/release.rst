@@ -45,6 +45,16 @@ patched bench fails on the release 1.0 RTL and passes on the patched RTL
 at both levels. Figures and the before-and-after tables are in
 :doc:`../runs/rpwr_hold`.
 
+Release 1.0's note below says that the nodes' views read the node's
+outputs up to 43.2 ps optimistically. That figure is setup at FF (and
+19.9 ps hold at SS), checks that those corners do not set. Where the
+corner sets the check, setup at SS and hold at FF, the views agree with
+flat timing within 2 ps but for ``cin_ready`` (17.5 ps optimistic) and
+``cout_valid`` (5.9 ps), and the views' hold at FF is within 1.1 ps or
+tighter. :doc:`integration`, section "Hand-off views", says which view
+times which check. The hand-off's views now come out byte for byte the
+same from the same databases.
+
 What is open
 ~~~~~~~~~~~~
 

@@ -73,10 +73,16 @@ Open items:
   timing (+3.8 ps) rests on the fakeram's 50 ps hold time at the
   memories' data pins ([runs/closure.rst](runs/closure.rst),
   section "Paths that set hold").
-* **The nodes' views read the node's outputs optimistically**, by up to
-  43.2 ps in setup and 19.9 ps in hold against flat timing, which
-  `make signoff` runs as well and which passes; the inputs agree within
-  4.0 ps ([runs/closure.rst](runs/closure.rst)).
+* **The nodes' views read the node's outputs optimistically** against
+  flat timing, which `make signoff` runs as well and which passes. Up to
+  43.2 ps in setup at FF and 19.9 ps in hold at SS, checks that those
+  corners do not set; where the corner sets the check, setup at SS and
+  hold at FF, the views agree within 2 ps but for the two outputs into the
+  spine's output clock gates (`cin_ready` 17.5 ps and `cout_valid` 5.9 ps
+  optimistic in setup), and the views' hold at FF is within 1.1 ps of
+  flat timing or tighter. The inputs agree within 4.0 ps
+  ([runs/closure.rst](runs/closure.rst); which view times which check:
+  [doc/integration.rst](doc/integration.rst)).
 * Every timing and power figure rests on the fakeram's abstract,
   typical-only model, so all of them are estimates, and the power and drop
   figures count the fakeram Liberty's own power on top of the
@@ -117,7 +123,7 @@ figures equal those of every run since commit fa32866.
 | coverage | 90% lines and branches | top 98.9% and 98.5%, node 98.1% and 97.2% | sign-off, 777e59f | met |
 | mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | sign-off, 777e59f ([runs/function.rst](runs/function.rst)) | open at the top (`signoff/pending`) |
 | flat timing across the hierarchy | met | func SS setup +7.0 ps, shift +146.9 ps; hold func FF +3.8 ps, shift FF +6.4 ps | `make check-flat-timing`, 777e59f | met |
-| node views against flat timing | none | inputs within 4.0 ps; outputs up to 43.2 ps optimistic in setup, 19.9 ps in hold (flat timing covers them) | `scripts/view_agreement.sh` on `closure_eco`, 777e59f ([runs/closure.rst](runs/closure.rst)) | recorded |
+| node views against flat timing | none | inputs within 4.0 ps; outputs up to 43.2 ps optimistic in setup at FF and 19.9 ps in hold at SS, corners that do not set those checks; at SS setup and FF hold within 2 ps but `cin_ready` (17.5 ps) and `cout_valid` (5.9 ps) (flat timing covers them) | `scripts/view_agreement.sh` on `closure_eco`, 777e59f ([runs/closure.rst](runs/closure.rst)) | recorded |
 | release bars (`--release`) | nothing open | node SIGNOFF PASS (29 checks, on commit dcef9a0); top: SIGNOFF FAIL on the mutants alone (29 checks pass; 25 of 30, 83.3% against 85%) | `signoff run --release`, top 777e59f, node dcef9a0; both again from a clean checkout of 1b5effd with the same result ([runs/closure.rst](runs/closure.rst)) | node met; top open |
 | build from a clean checkout | `make signoff` exits 0 | node SIGNOFF PASS; top SIGNOFF OPEN with the mutants alone open; every own check passed; final databases equal to 777e59f's; 4 h 23 min | `make signoff`, clean checkout of 1b5effd ([runs/closure.rst](runs/closure.rst)) | met |
 | hand-off views | built and checked | 23 files, every check passed | `make handoff` in `make signoff`, 777e59f ([runs/handoff.rst](runs/handoff.rst)) | met |
