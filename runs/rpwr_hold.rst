@@ -386,17 +386,17 @@ model and are estimates.
      - +11.0 / +5,506.8 ps
      - +6.8 / +154.1 ps
      - +11.7 / +152.9 ps
-   * - setup at FF, ``func``
-     - +194.0 ps
-     - +194.0 ps
-     - +192.8 ps
-     - +159.8 ps
+   * - setup at FF, ``func`` / ``shift``
+     - +194.0 / +5,689.8 ps
+     - +194.0 / +5,689.8 ps
+     - +192.8 / +425.7 ps
+     - +159.8 / +425.3 ps
    * - hold at FF, both modes
      - +3.5 ps
      - +3.6 ps
      - +6.3 ps
      - +5.8 ps
-   * - hold at SS, ``func``
+   * - hold at SS, ``func`` and ``shift``
      - +40.2 ps
      - +40.1 ps
      - +14.0 ps
