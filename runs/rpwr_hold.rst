@@ -350,6 +350,20 @@ against both lists; it passed on this build, and failed as it should on a
 copy of each list with one entry changed (``6_final.odb: FAILED``, and a
 diff on ``deq_node.lef``'s size).
 
+Clean checkout, first sitting
+-----------------------------
+
+``make signoff`` ran from a fresh clone of 8567a6f with ``build/`` linked
+to an empty folder, on the default thread counts, from 01:59 UTC. It
+rebuilt release 1.0's databases from synthesis in 2 h 21 min (the node
+to its views by 02:46, the top to its flavor swaps by about 04:20), and
+``make rpwr-hold-base-check`` passed on all five digests of
+``runs/release_1.0.sha256``. The run was stopped in the node's ECO stage
+at the end of the working session, so it gave no ECO database and no
+sign-off; a whole run from empty is expected to take about 4 h 45 min on
+this machine. The commits after 8567a6f change only the README, the
+release note and this record.
+
 Before and after
 ----------------
 

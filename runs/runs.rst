@@ -375,3 +375,12 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 5,170
+   * - ``make signoff`` from a clean checkout of 8567a6f, first sitting, stopped in the node's ECO stage
+     - both
+     - release 1.0's databases rebuilt in 2 h 21 min; base check PASS on all five digests (:doc:`rpwr_hold`)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read

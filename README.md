@@ -46,7 +46,11 @@ note is [doc/release.rst](doc/release.rst).
   [runs/rpwr_hold_handoff.tsv](runs/rpwr_hold_handoff.tsv).
 * The top's `--release` run on the same ECO: SIGNOFF FAIL on the mutants
   alone, 30 checks passing, as release 1.0's top.
-* `make signoff` from a clean checkout and the tag v1.1 have not run yet.
+* `make signoff` from a clean checkout has not run to its end: a first
+  sitting from a fresh clone of 8567a6f rebuilt release 1.0's databases in
+  2 h 21 min, which passed the base check on all five digests, and was
+  stopped in the node's ECO stage ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)).
+  The tag v1.1 has not been made.
 * Known stale comment: `constraints/deq_top_nodes.sdc` still says that the
   nodes' views carry no transition limit and names a removed ECO round. It
   is an input of release 1.0's frozen stages, so it waits for the next
