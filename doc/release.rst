@@ -45,6 +45,28 @@ patched bench fails on the release 1.0 RTL and passes on the patched RTL
 at both levels. Figures and the before-and-after tables are in
 :doc:`../runs/rpwr_hold`.
 
+Those runs were made in a checkout whose ``build/`` held the clean build
+of release 1.0. ``make signoff`` then ran from a fresh clone with an empty
+``build/``, on the default thread counts, in two sittings: the first, of
+8567a6f, rebuilt release 1.0's databases in 2 h 21 min and passed the base
+check on all five digests before it was stopped in the node's
+ECO stage; the second, with the clone brought to 6ac170c (whose changes
+are in records and documents only), found the base's stamps up to date,
+built both ECO stages, signed both off and ran every own check and the
+hand-off, and exited 0 after 2 h 13 min. Its ECO databases and its
+hand-off manifest equal ``runs/rpwr_hold.sha256`` and
+``runs/rpwr_hold_handoff.tsv`` (``make rpwr-hold-compare``), and
+``runs/signoff.csv`` and the IR maps were written again unchanged. In it
+the node gave SIGNOFF PASS and the top SIGNOFF OPEN on the mutants alone,
+with 28 checks passing each: the ``lock`` check reported not applicable,
+since the specification's locked limits were not placed beside the fresh
+clone. With them placed there, ``signoff run --release`` on both ECO
+configurations in that build passed ``lock``: the node gave SIGNOFF PASS
+with 30 checks, and the top SIGNOFF FAIL on the mutants alone with 30
+checks passing. Release 1.1 is the commit tagged ``v1.1``; its figures
+come from the ECO of the node at 1346d67 and of the top at 822780d, which
+the clean checkout reproduced exactly.
+
 Release 1.0's note below says that the nodes' views read the node's
 outputs up to 43.2 ps optimistically. That figure is setup at FF (and
 19.9 ps hold at SS), checks that those corners do not set. Where the
@@ -58,13 +80,14 @@ same from the same databases.
 What is open
 ~~~~~~~~~~~~
 
-Release 1.1 is not tagged. Open are the top's mutants
-(``signoff/pending``), as in release 1.0, and ``make signoff`` from a
-clean checkout, which builds the base, checks it, builds both ECOs and
-signs them off with the own checks. The runs above were made in a
-checkout whose ``build/`` held the clean build of release 1.0, so the ECO
-stages ran on databases equal to the committed digests. Every timing and
-power figure rests on the fakeram's model and is an estimate.
+Open is the top's mutant score, 25 of 30 against 26 (``signoff/pending``),
+as in release 1.0: the same five survivors, none in the ECO's logic. Every
+timing and power figure rests on the fakeram's model and is an estimate.
+
+Known stale comment: ``constraints/deq_top_nodes.sdc`` still says that the
+nodes' views carry no transition limit and names a removed ECO round. It
+is an input of release 1.0's frozen stages, whose content decides when
+they rerun, so it waits for the next base change.
 
 Release 1.0 is kept below as it was released.
 

@@ -364,6 +364,90 @@ sign-off; a whole run from empty is expected to take about 4 h 45 min on
 this machine. The commits after 8567a6f change only the README, the
 release note and this record.
 
+Clean checkout, second sitting
+------------------------------
+
+The same clone was brought forward to 6ac170c, whose changes after
+8567a6f are in the README, the release note and these records only, and
+``make signoff`` was started again at 04:36 UTC on the default thread
+counts. Every stage of the base found its stamp up to date (the stamps
+hold the hash of each stage's command and of its inputs' contents), and
+so did the base check. The node's ECO stage, whose stamp the stop had
+left unwritten, ran again from its start. The sitting exited 0 after
+2 h 13 min (7,981 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - finished (UTC)
+     - result
+   * - node ECO stage
+     - 04:53
+     - 17 min
+   * - node views
+     - 04:55
+     -
+   * - top ECO stage, full reroute and swaps
+     - 05:42
+     - 47 min
+   * - ``signoff run signoff/deq_node_rpwr_hold.toml -j 14 --record``
+     - 05:55
+     - SIGNOFF PASS, 28 passed, ``frozen``, ``equiv`` and ``rtl`` among
+       them; not applicable: lock, antenna, rebuilt, levels, faults,
+       record
+   * - ``signoff run signoff/deq_top_rpwr_hold.toml -j 14 --record``
+     - 06:25
+     - SIGNOFF OPEN, 28 passed; open: mutants (25 of 30 against 26);
+       not applicable: lock, antenna, rebuilt, faults, record
+   * - own checks and ``make handoff``
+     - 06:49
+     - every one passed, with the figures of the dev build: IR sum VDD
+       1.441%, VSS 1.769%; flat timing func +12.0 / +3.9 ps, shift
+       +146.3 / +7.3 ps; 8 and 9 chains with 3,503 and 7,274 scan flops;
+       SLVT 0.2% and 0.8%; 7 hops within 220.49 um
+
+Then, in the same build:
+
+* ``make rpwr-hold-compare`` passed: the five digests of
+  ``runs/rpwr_hold.sha256`` (both ECO databases and netlists and the
+  top's swap mark) are equal, and so is the hand-off manifest with
+  ``runs/rpwr_hold_handoff.tsv``. The ECO stages therefore reproduce the
+  dev build's databases exactly, and every figure above is theirs.
+* ``git status`` showed no change: ``runs/signoff.csv`` and the six IR
+  maps in ``runs/rpwr_hold/ir/`` were written again unchanged.
+* The mutants' verdicts (``mutants.csv``, number, draw and verdict) are
+  equal to the dev build's, with the same five survivors; only the name
+  of the first run that caught a mutant differs, as the runs finish in
+  another order.
+* The flat timing summary differs from the dev build's only in its input
+  time stamps and run seconds.
+
+The ``lock`` check, which compares ``signoff/*.limits.toml`` with the
+specification's locked limits, reported not applicable in both sign-offs
+of this sitting, because the specification's lock was not placed beside
+the fresh clone; in the dev checkout it passed (29 checks). With the lock
+placed beside the clone, the release runs below passed it.
+
+In that build, with the lock beside the clone, ``signoff run
+signoff/deq_node_rpwr_hold.toml -j 5 --release --out
+build/release_run/deq_node_rpwr_hold`` and ``signoff run
+signoff/deq_top_rpwr_hold.toml -j 10 --release --out
+build/release_run/deq_top_rpwr_hold`` ran side by side from 06:51 UTC
+(22 and 36 minutes). The node's ended in SIGNOFF PASS with 30 checks,
+``lock`` and ``record`` among them; the top's in SIGNOFF FAIL on the
+mutants alone, as on the dev build::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    SIGNOFF PASS deq_node_rpwr_hold: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+    PASS  lock         1 of 1 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 1213 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    SIGNOFF FAIL deq_top_rpwr_hold (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+Release 1.1 was tagged ``v1.1`` on the commit that records these runs.
+
 Before and after
 ----------------
 
@@ -437,6 +521,7 @@ model and are estimates.
      - 1.077%
    * - ECO runtime
      - 47 to 51 min, synthesis to views
-     - 15.5 min, and 2 min of views
-     - about 2 h, synthesis to swaps
-     - 43 min
+     - 15.5 min, and 2 min of views (17 and 2 min in the clean checkout)
+     - about 2 h, synthesis to swaps (both levels' base 2 h 21 min from
+       empty in the clean checkout)
+     - 43 min (47 min in the clean checkout)

@@ -384,3 +384,30 @@ for the bench, coverage and mutants, :doc:`function`.
      - not read
      - not read
      - not read
+   * - ``make signoff`` from the same clean checkout brought to 6ac170c, second sitting, node
+     - node
+     - exit 0 in 2 h 13 min with the top below; ECO databases equal to ``runs/rpwr_hold.sha256``; SIGNOFF PASS, 28 pass, lock not applicable (:doc:`rpwr_hold`)
+     - +11.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,998
+   * - ``make signoff`` from the same clean checkout brought to 6ac170c, second sitting, top
+     - top
+     - SIGNOFF OPEN, 28 pass, mutants open, lock not applicable; own checks and hand-off PASS, manifest equal to ``runs/rpwr_hold_handoff.tsv`` (:doc:`rpwr_hold`)
+     - +11.7
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 5,170
+   * - ``signoff run --release`` on both ECO configurations in that clean build, the lock beside the clone
+     - both
+     - node SIGNOFF PASS, 30 checks; top SIGNOFF FAIL on the mutants alone, 30 checks pass; ``lock`` passed in both (:doc:`rpwr_hold`)
+     - +11.0 / +11.7
+     - 0
+     - +3.6 / +5.8
+     - 0
+     - 0
+     - 5,998 / 5,170

@@ -21,13 +21,15 @@ Release 1.0's picture is [runs/top_closure.png](runs/top_closure.png).
 
 ## Status
 
-Release 1.1 is in progress and not tagged. It makes the residual power
+Release 1.1 is the commit tagged `v1.1`. It makes the residual power
 read atomic (RPWR_HI returns bits taken with the RPWR_LO read, with a
 held flag in bit 31; [doc/interface.rst](doc/interface.rst), section
 "Register map") as a functional ECO on release 1.0's final databases,
 which `make` still builds and which are checked against
-[runs/release_1.0.sha256](runs/release_1.0.sha256) first. The release
-note is [doc/release.rst](doc/release.rst).
+[runs/release_1.0.sha256](runs/release_1.0.sha256) first. Its figures
+come from the node's ECO of 1346d67 and the top's of 822780d, which a
+clean checkout reproduced exactly; they rest on the fakeram's model and
+are estimates. The release note is [doc/release.rst](doc/release.rst).
 
 * **Node: signed off.** `signoff run signoff/deq_node_rpwr_hold.toml`
   gave SIGNOFF PASS (29 checks, `frozen`, `equiv` and `rtl` among them),
@@ -46,11 +48,20 @@ note is [doc/release.rst](doc/release.rst).
   [runs/rpwr_hold_handoff.tsv](runs/rpwr_hold_handoff.tsv).
 * The top's `--release` run on the same ECO: SIGNOFF FAIL on the mutants
   alone, 30 checks passing, as release 1.0's top.
-* `make signoff` from a clean checkout has not run to its end: a first
-  sitting from a fresh clone of 8567a6f rebuilt release 1.0's databases in
-  2 h 21 min, which passed the base check on all five digests, and was
-  stopped in the node's ECO stage ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)).
-  The tag v1.1 has not been made.
+* **`make signoff` from a clean checkout: exit 0**, in two sittings of one
+  fresh clone with an empty `build/` and the default thread counts. The
+  first (8567a6f) rebuilt release 1.0's databases in 2 h 21 min and passed
+  the base check on all five digests, and was stopped in the node's ECO
+  stage. The second (the clone brought to 6ac170c, records only after
+  8567a6f) found the base's stamps up to date and built the ECOs, both
+  sign-offs, every own check and the hand-off in 2 h 13 min. Its ECO
+  databases and hand-off manifest equal the committed digests (`make
+  rpwr-hold-compare`), and `runs/signoff.csv` and the IR maps came out
+  unchanged. Its two sign-offs passed 28 checks each, with `lock` not
+  applicable, since the specification's locked limits were not beside
+  the fresh clone; with them in place, `signoff run --release` in that
+  build passed `lock`: node SIGNOFF PASS (30 checks), top SIGNOFF FAIL on
+  the mutants alone (30 checks pass) ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)).
 * Known stale comment: `constraints/deq_top_nodes.sdc` still says that the
   nodes' views carry no transition limit and names a removed ECO round. It
   is an input of release 1.0's frozen stages, so it waits for the next
@@ -133,6 +144,7 @@ figures equal those of every run since commit fa32866.
 | hand-off views | built and checked | 23 files, every check passed | `make handoff` in `make signoff`, 777e59f ([runs/handoff.rst](runs/handoff.rst)) | met |
 | release 1.1, node ECO (`rpwr_hold`) | SIGNOFF PASS, cells moved 0 | SIGNOFF PASS, 29 checks (`frozen`, `equiv`, `rtl` among them), `--release` 30 checks; 32 cells added, 192 nets rerouted; setup +11.0 ps, hold +3.6 ps | `signoff run signoff/deq_node_rpwr_hold.toml` on the node ECO of 1346d67 (node scripts unchanged since), `--release` with the goals of eb0177b ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met |
 | release 1.1, top ECO (`rpwr_hold`) | every check but the mutants | SIGNOFF OPEN: 29 pass (`frozen`, `equiv`, `rtl`, `electrical` among them), mutants open (25 of 30); 64 cells added, 0 moved, 18,641 nets rerouted; setup +11.7 ps, hold +5.8 ps | `signoff run signoff/deq_top_rpwr_hold.toml` on the top ECO of 822780d ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met but the mutants (`signoff/pending`) |
+| release 1.1, build from a clean checkout | `make signoff` exits 0 | exit 0; ECO databases and hand-off manifest equal to `runs/rpwr_hold.sha256` and `runs/rpwr_hold_handoff.tsv`; node SIGNOFF PASS, top SIGNOFF OPEN on the mutants alone (28 checks each, `lock` not applicable); every own check passed; `--release` node PASS (30), top FAIL on the mutants alone (30 pass), `lock` passing | `make signoff`, one clean clone in two sittings (8567a6f: base 2 h 21 min; 6ac170c: ECOs, sign-offs and own checks 2 h 13 min), then `signoff run --release` in that build ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met but the mutants |
 | release 1.1, own checks | every one passes | IR sum (VDD 1.441%, VSS 1.769%), floorplan, SLVT, hops, reset from an unknown state, scan shift, flat timing (func SS setup +12.0 ps, FF hold +3.9 ps; shift +146.3 / +7.3 ps), hand-off and its check pass; a second hand-off build gave the same manifest | own checks on the ECO databases of 822780d ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met |
 
 ## Node views and the top's flow
