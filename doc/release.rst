@@ -66,6 +66,8 @@ with 30 checks, and the top SIGNOFF FAIL on the mutants alone with 30
 checks passing. Release 1.1 is the commit tagged ``v1.1``; its figures
 come from the ECO of the node at 1346d67 and of the top at 822780d, which
 the clean checkout reproduced exactly.
+CI (``bash .ci/run``) passed from a fresh clone of the tagged commit
+with an empty ``HOME``, 11 of 11 steps in 13.5 minutes.
 
 Release 1.0's note below says that the nodes' views read the node's
 outputs up to 43.2 ps optimistically. That figure is setup at FF (and

@@ -446,7 +446,10 @@ mutants alone, as on the dev build::
             fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
     SIGNOFF FAIL deq_top_rpwr_hold (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
 
-Release 1.1 was tagged ``v1.1`` on the commit that records these runs.
+Release 1.1 was tagged ``v1.1`` on the commit that records these runs,
+d7b85cd. CI (``bash .ci/run``) then ran from a fresh clone of d7b85cd
+with an empty ``HOME`` and passed 11 of 11 steps in 13.5 minutes, the
+benches of the patched copies at both levels among them.
 
 Before and after
 ----------------

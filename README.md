@@ -62,6 +62,8 @@ are estimates. The release note is [doc/release.rst](doc/release.rst).
   the fresh clone; with them in place, `signoff run --release` in that
   build passed `lock`: node SIGNOFF PASS (30 checks), top SIGNOFF FAIL on
   the mutants alone (30 checks pass) ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)).
+* CI (`bash .ci/run`) passed from a fresh clone of the tagged commit
+  d7b85cd with an empty `HOME`: 11 of 11 steps, 13.5 minutes.
 * Known stale comment: `constraints/deq_top_nodes.sdc` still says that the
   nodes' views carry no transition limit and names a removed ECO round. It
   is an input of release 1.0's frozen stages, so it waits for the next
