@@ -411,3 +411,12 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 5,998 / 5,170
+   * - CI (``bash .ci/run``) from a fresh clone of the ``v1.1`` commit d7b85cd with an empty ``HOME``
+     - both
+     - 11 of 11 steps passed in 13.5 min, the patched copies' benches and coverage at both levels among them (:doc:`rpwr_hold`)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
