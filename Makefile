@@ -358,3 +358,6 @@ include flow/handoff.mk
 
 # ECOs after release 1.0
 include eco/rpwr_hold/rpwr_hold.mk
+
+# ECO bist_end: release 1.2
+include eco/bist_end/bist_end.mk
