@@ -333,9 +333,10 @@ signoff-1.0: top-closure-eco node-views top-bumps node-feed-points
 	git diff --exit-code signoff/deq_node.toml signoff/deq_top.toml
 	scripts/signoff_all.sh
 
-# the current release, 1.1, is release 1.0 with ECO rpwr_hold
-# (eco/rpwr_hold/rpwr_hold.mk)
-signoff: rpwr-hold-signoff
+# the current release, 1.2, is release 1.0 with ECO rpwr_hold
+# (eco/rpwr_hold/rpwr_hold.mk), which was release 1.1, and ECO bist_end
+# (eco/bist_end/bist_end.mk)
+signoff: bist-end-signoff
 
 .PHONY: node-feed-points signoff signoff-1.0
 
