@@ -281,32 +281,13 @@ listed under `Placement`_. With the 5% late derate the first row reads
 Resets
 ------
 
-Both resets are asynchronous and active low. Each enters one synchronizer
-in ``deq_reset_sync``, which asserts at once and releases through two
-stages on its own clock.
-
-.. list-table::
-   :header-rows: 1
-
-   * - reset
-     - clears
-     - minimum low time
-   * - ``rst_n``
-     - the ``clk`` domain (nodes, spine, load, entry, exit, the bridge's
-       ``clk`` side)
-     - 16 ``clk`` cycles
-   * - ``ctl_rst_n``
-     - the bridge's ``ctl_clk`` side
-     - 4 ``ctl_clk`` cycles
-
-No order between the two resets is required. Either can be asserted alone
-while the other domain runs. ``clk`` must run while ``rst_n`` is low,
-because the nodes take their reset synchronously. After its synchronizer
-releases, the ``clk`` domain holds its reset for 32 more cycles, and the
-nodes leave reset 16 cycles before the top's own logic. A register access
-to a node while ``rst_n`` is asserted, or one in flight when it asserts,
-ends with read data 0xFFFFFFFF and sets ``aborted`` in the BRIDGE register
-(see :doc:`interface`, section Where requests meet).
+The synchronizers of the two resets, their minimum low times and the logic
+that each clears are given in :doc:`plan`, section Resets, and the
+behaviour of the ports and the register bridge around a reset in
+:doc:`interface`, section Where requests meet. No order between the two
+resets is required, and either can be asserted alone while the other domain
+runs. ``clk`` must run while ``rst_n`` is low, because the nodes take their
+reset synchronously.
 
 The constraints give each reset port a maximum delay of 904.2 ps to its
 synchronizer, with no hold or removal check.

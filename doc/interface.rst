@@ -126,7 +126,7 @@ Channel packet (kind 0): 128 beats for each group loaded, groups 0 to G-1
 mod 2, antenna i = (j div 16) mod 8 and group g = j div 128, that is global
 antenna 8n + i. A CH0 beat holds users 0 to 3 in bits 95:0 and w(i) in bits
 111:96; a CH1 beat holds users 4 to 7 in bits 95:0. Other bits are
-ignored.
+ignored. Groups G and above keep what they held.
 
 Sample packet (kind 1): exactly 1,024 beats, the samples of one block of
 64 subcarriers. Beat j goes to node n = j mod 8 with m = j div 8, pair
@@ -136,7 +136,10 @@ the second; each word holds the even subcarrier 2p in bits 31:0 and the
 odd one 2p + 1 in bits 63:32.
 
 Blocks are the consecutive 64-subcarrier blocks of the slot, in order. The
-slot's channel packet comes before its first block.
+slot's channel packet comes before its first block. With no channel loaded
+(after reset or BIST), at most one block a bank may be sent before the
+channel packet. A second sample packet for that bank would hold the stream
+until a reset or a BIST, because the channel packet cannot pass it.
 
 Estimate stream
 ---------------
@@ -151,8 +154,9 @@ Register map
 
 Targets of ``reg_addr[15:12]``: 0 to 7 node n, 8 all nodes (write only; a
 read returns node 0's value), 15 the top. Other targets read 0 and ignore
-writes. Node addresses 0x080 and above are reserved for the bridge: from
-the port they read 0 and ignore writes.
+writes, and so do addresses and bits that the tables do not name.
+Write-only registers read 0. Node addresses 0x080 and above are reserved
+for the bridge: from the port they read 0 and ignore writes.
 
 Top registers (target 15)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -176,9 +180,11 @@ Top registers (target 15)
    * - 0x002
      - STATUS
      - RO
-     - 0 ``bist_active``; 1 ``bist_refused`` (sticky); 2 ``channel_loaded``;
-       3, 4 bank 0, 1 taken (loading, ready or in the ring); 5 ``ring_empty``;
-       6 ``packet_open``; 7 ``tlast_error`` (sticky)
+     - 0 ``bist_active``; 1 ``bist_refused`` (sticky); 2 ``channel_loaded``
+       (set once a channel packet's last write has left the load pipeline,
+       cleared by the next channel packet's first beat and by the end of
+       BIST); 3, 4 bank 0, 1 taken (loading, ready or in the ring);
+       5 ``ring_empty``; 6 ``packet_open``; 7 ``tlast_error`` (sticky)
    * - 0x003
      - CLEAR
      - WO
@@ -190,13 +196,14 @@ Top registers (target 15)
    * - 0x005
      - RPWR_LO
      - RO
-     - bits 31:0 of the last completed block's residual power; a read also
-       loads bits 43:32 into the hold register and sets ``rpwr_held``
+     - bits 31:0 of the residual power of the last block whose eight node
+       reports are in, which with the output stalled can be a block that
+       BLOCKS does not count yet. A read also loads bits 43:32 into the hold
+       register and sets ``rpwr_held``
    * - 0x006
      - RPWR_HI
      - RO
-     - 11:0 the hold register; 31 ``rpwr_held``; 30:12 read 0. The hold
-       register and ``rpwr_held`` reset to 0
+     - 11:0 the hold register; 31 ``rpwr_held``
    * - 0x007
      - RING_UNITS
      - RO
@@ -212,7 +219,9 @@ Top registers (target 15)
        ``ctl_clk`` alone and cleared by the read
 
 A sample packet whose ``tlast`` does not fall on beat 1,023 sets
-``tlast_error``; the packet ends at ``tlast`` and the bank becomes ready.
+``tlast_error``. The packet still ends at ``tlast``, and its bank becomes
+ready. Beats after beat 1,023 are dropped. After a short packet, the words
+that it did not reach keep their old contents.
 
 Residual power is read as a pair, RPWR_LO first. The read of RPWR_LO
 returns the low bits live and, in the same core cycle, copies the high
@@ -224,10 +233,9 @@ come from the same core cycle. Software discards a pair whose RPWR_HI reads
 ``rpwr_held`` clear, and reads it again. The top's hold register (12 bits)
 sits on the bridge's core side, and each node's (9 bits) in that node.
 Only a completed read of RPWR_LO loads a hold register. A write to either
-address and an access ended by ``rst_n`` load nothing, and ``rst_n``
-clears the hold register and ``rpwr_held``. A read of RPWR_LO through
-target 8 reads node 0 and loads node 0's hold register alone. Release 1.0
-returned the high bits live, with bit 31 clear.
+address and an access ended by ``rst_n`` load nothing. A read of RPWR_LO
+through target 8 reads node 0 and loads node 0's hold register alone.
+Release 1.0 returned the high bits live, with bit 31 clear.
 
 Node registers (target n)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +273,7 @@ Node registers (target n)
    * - 0x05
      - RPWR_HI
      - RO
-     - 8:0 the hold register; 31 ``rpwr_held``; 30:9 read 0. The hold
-       register and ``rpwr_held`` reset to 0
+     - 8:0 the hold register; 31 ``rpwr_held``
    * - 0x06
      - SCRATCH
      - RW
@@ -277,11 +284,17 @@ Node registers (target n)
      - bridge only; any write starts BIST if the node holds no beat or
        unit, else sets ``bist_refused``
 
+After reset BLOCKS, RPWR_LO, RPWR_HI and RING_UNITS read 0 and the top's
+STATUS reads 0x20 (``ring_empty``). A node's STATUS, UNITS, RPWR_LO and
+RPWR_HI read 0.
+
 Node ports
 ----------
 
 All ports are on ``clk`` and sit on the node's spine edge. ``rst_n`` is
-synchronous to ``clk`` at the node.
+synchronous to ``clk`` at the node. The node registers it once, so its
+valid, ready and acknowledge outputs are low from the second ``clk`` edge
+with ``rst_n`` low. It must be low for at least 16 ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +339,9 @@ synchronous to ``clk`` at the node.
    * - ``rpwr_valid``, ``rpwr_sum``
      - out, out
      - 1, 41
-     - the node's residual power of a block, a few cycles after its last
-       pass-2 residual; ``rpwr_sum`` holds until the next block's report
+     - the node's residual power of a block. ``rpwr_valid`` is high for one
+       cycle per block, a few cycles after the block's last pass-2
+       residual, and ``rpwr_sum`` holds until the next block's report
    * - ``scan_en``, ``test_mode``
      - in
      - 1, 1
@@ -337,9 +351,14 @@ synchronous to ``clk`` at the node.
      - 8, 8
      - scan chains, stitched in the flow
 
-A node accepts a sample beat in the cycle of ``ld_valid`` and writes its
-two words in the next two cycles; a second beat must come at least two
-cycles after the first, and the distributor's order gives eight.
+The node passes each chain beat's tag through unchanged. Once
+``cin_ready`` is high it stays high until a whole unit has been taken.
+
+A load beat is taken in a cycle in which ``ld_valid`` and ``ld_ready`` are
+both high. A channel beat is written in the next cycle, and the next beat
+may follow at once. A sample beat's two words are written in the next two
+cycles, so the beat after it must come at least two cycles later. The
+distributor's order gives eight.
 
 Where requests meet
 -------------------
@@ -369,8 +388,15 @@ Where requests meet
      - refused, ``bist_refused`` set
    * - load packet or chain beat while BIST runs
      - held off: ``s_axis_load_tready`` and the nodes' readies are low
-   * - register access to a node while ``rst_n`` is asserted
+   * - load or estimate beat just after ``rst_n`` falls
+     - for up to 6 ``clk`` edges after ``rst_n`` falls the ports still
+       work. A beat given then is valid, and a load beat taken then is lost
+       with the reset. From the 6th edge on, ``s_axis_load_tready`` and
+       ``m_axis_est_tvalid`` are low
+   * - register access other than to BRIDGE while ``rst_n`` is asserted, or
+       starting less than 8 ``ctl_clk`` cycles after it rises
      - ended by the bridge with read data 0xFFFFFFFF and ``aborted`` set
+       (one starting after the rise may instead be served)
    * - ``rst_n`` during a register access
      - as above; a write may or may not have taken effect and is never
        repeated

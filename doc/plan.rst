@@ -56,7 +56,7 @@ Main figures
 A slot lasts 0.5 ms, which is 552,960 cycles of ``clk``. At 128 cycles a
 subcarrier the slot's 4,032 subcarriers take 516,096 cycles. A channel
 reload of 24 groups (3,072 beats) and the drain of the ring before it
-(about 2,300 cycles, two passes of the last unit) leave more than 30,000
+(about 2,700 cycles, two passes of the last unit) leave more than 30,000
 cycles in hand.
 
 Number formats
@@ -355,8 +355,9 @@ The entry's channel group follows a running count: it restarts at group 0
 and subcarrier 0 when a channel packet is accepted, and steps by N
 subcarriers for every unit that it admits, moving to the next group every
 12 subcarriers and back to group 0 after ``group_last`` (register field,
-24 groups by default). Units never straddle a group, since 12 and 288 are
-multiples of N.
+24 groups by default). A count that is already above a newly written
+``group_last`` runs on to group 31 and then returns to group 0. Units never
+straddle a group, since 12 and 288 are multiples of N.
 
 Freedom from deadlock
 ~~~~~~~~~~~~~~~~~~~~~
@@ -418,12 +419,8 @@ Every valid and ready of the ring, the load bus and the register bus is
 held low during reset. A clock gate's enable is forced on while its
 domain's reset is asserted, so every gated flop sees the reset.
 
-A reset of one domain alone leaves the other running. An access in flight
-on the register port when ``rst_n`` asserts ends with ``reg_ack`` and read
-data 0xFFFFFFFF, and sets the bridge's ``aborted`` flag; a write may or may
-not have taken effect. After ``ctl_rst_n`` alone, the bridge waits for its
-acknowledge to fall before it takes a new request, and the ``clk`` side
-never repeats an access. An interrupted access is never performed twice.
+How the ports and the register bridge behave around a reset is given in
+:doc:`interface`, section Where requests meet.
 
 Node port budgets
 ~~~~~~~~~~~~~~~~~
@@ -441,11 +438,13 @@ which leaves the node about 475 ps for its own register and wiring to the
 pin. The spine wire, about 80 um with a repeater, fits the top's share
 with room for clock skew between the levels. The minimum delays are 0. In ``shift`` the scan ports take 40% of the 10 ns period, as at the top.
 
-The nodes' timing views carry no transition limit on their pins, while
-each input feeds an input buffer whose limit is the kit's 320 ps. The
-top's ``constraints/deq_top_nodes.sdc``, read after ``deq_top.sdc`` by the
-top's second and third ECO rounds and by sign-off, gives every pin of the top that
-limit, the nodes' pins among them.
+The nodes' timing views give each input pin the transition limit of the
+first cell that it drives, the kit's 320 ps (``flow/node/views.tcl`` and
+``flow/node/merge_views.py``). The top's closure flow
+(``flow/top/closure.mk`` and ``flow/top/closure*.tcl``) therefore holds the
+nets into the nodes to that limit from placement on. Sign-off also reads
+``constraints/deq_top_nodes.sdc`` after ``deq_top.sdc``, which gives every
+pin of the top the same limit.
 
 Test
 ~~~~
