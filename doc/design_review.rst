@@ -93,9 +93,10 @@ the plan, followed. Each finding that held is listed with the fix now in
        the load bus finds the ring empty; the block is then admitted against
        the next slot's channel and gives wrong estimates silently.
      - serious
-     - A channel packet is accepted only while both residual banks are free
-       (no block loading, waiting or in the ring); blocks are admitted only
-       after the channel packet's last write.
+     - A channel packet is accepted only with the load pipeline empty, no
+       block loading or in the ring, and, while a channel is loaded, no block
+       waiting; blocks are admitted only after the channel packet's last
+       write.
      - bench run ``reload``
    * - R11
      - A short reset released in the spine before the nodes lets a spine

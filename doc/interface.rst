@@ -235,7 +235,6 @@ sits on the bridge's core side, and each node's (9 bits) in that node.
 Only a completed read of RPWR_LO loads a hold register. A write to either
 address and an access ended by ``rst_n`` load nothing. A read of RPWR_LO
 through target 8 reads node 0 and loads node 0's hold register alone.
-Release 1.0 returned the high bits live, with bit 31 clear.
 
 Node registers (target n)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
