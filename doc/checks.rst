@@ -59,6 +59,15 @@ the project root.
      - release 1.0 RTL with the ECO's test patch alone; passes when the
        ``regs`` run of both levels fails on the read pairs across a block's
        end
+   * - ``bist-end-bench-release``
+     - the sign-off command's bench on ``eco/bist_end/deq_*_release.json``
+     - release 1.1's RTL with release 1.2's bench; passes when the ``bist``
+       run of both levels fails in a BIST end case
+   * - ``bist-end-bench-nocompare``
+     - the sign-off command's bench on ``eco/bist_end/deq_*_nocompare.json``
+     - release 1.2's RTL with BIST's compare disabled
+       (``tests/faults/bist_no_compare.patch``); passes when the ``bist`` run
+       of both levels fails in the BIST fault case
 
 The databases default to ``3_place.odb`` of each level's base variant.
 ``CHECK_NODE_ODB`` and ``CHECK_TOP_ODB`` select another stage, for example
@@ -188,9 +197,9 @@ The script has two modes:
   merges both inputs where an ``if`` of the RTL would take the else branch,
   so this mode is the more pessimistic of the two.
 
-Run it with ``make check-reset-x RESET_X_MODE=lowered``. Release 1.1
+Run it with ``make check-reset-x RESET_X_MODE=lowered``. Release 1.2
 runs it on the patched copy, with
-``RESET_X_DESIGN=eco/rpwr_hold/deq_top_rpwr_hold.json``.
+``RESET_X_DESIGN=eco/bist_end/deq_top_bist_end.json``.
 
 Chain hop lengths
 -----------------

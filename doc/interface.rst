@@ -383,7 +383,13 @@ Where requests meet
    * - BIST start while the ring holds a unit, a packet is open or a write
        is in the load pipeline
      - refused, ``bist_refused`` set, traffic unaffected
-   * - BIST start while BIST runs
+   * - BIST start accepted while a block is ready or becomes ready in the
+       same cycle
+     - the block is dropped at BIST's end and its bank reads free only then;
+       ``bist_active`` falls one cycle after BIST's end, with
+       ``channel_loaded`` and the banks' ready states
+   * - BIST start while BIST runs, up to the cycle in which ``bist_active``
+       falls
      - refused, ``bist_refused`` set
    * - load packet or chain beat while BIST runs
      - held off: ``s_axis_load_tready`` and the nodes' readies are low

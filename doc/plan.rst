@@ -463,7 +463,10 @@ is refused and ``bist_refused`` is set. An accepted start is broadcast to
 all eight nodes; while BIST runs, the load input and the nodes' load and
 chain inputs are not ready. BIST leaves test patterns in the macros, so
 its end clears the channel-loaded flag and both banks' ready flags, and a
-reload must precede the next block.
+reload must precede the next block. ``bist_active`` falls in the cycle
+after the end, at the edge at which those flags fall, so a block that was
+ready at the start, or became ready in its cycle, is dropped and never
+admitted.
 
 Floorplan
 ---------

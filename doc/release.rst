@@ -1,6 +1,38 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 mends the end of BIST at the top. A BIST start accepted in the
+cycle in which a block became ready (by the last beat of its sample
+packet, or by the last beat of the channel packet that it waited for) let
+that block into the ring on BIST's patterns at BIST's end, with its bank
+reading free. ``bist_active`` now falls in the cycle after ``bist_end``,
+together with the channel and bank flags that BIST's end clears, so such a
+block is dropped as :doc:`plan`, section "Test", requires. A start request
+in the cycle of ``bist_end`` is now refused. Nothing else in the register
+map, the ports or the timing changes, and the node is release 1.1's.
+
+The bench gains two cases in its ``bist`` run that meet that cycle, and a
+BIST with a stuck-at bit planted in one macro of each kind, whose node must
+report exactly that macro as failing (:doc:`verification`, section
+"Planted macro faults"). The project's macro models can plant such a bit.
+
+The change is a functional ECO on release 1.1's final top, named
+``bist_end``. Release 1.0's RTL, constraints and flow are unchanged, and
+``make`` builds release 1.0's databases, checks them against
+``runs/release_1.0.sha256``, and builds release 1.1's ECOs and then this
+one. The RTL and bench changes are the patches ``eco/bist_end/rtl.patch``
+and ``eco/bist_end/test.patch``, applied after release 1.1's to copies
+under ``build/eco/bist_end/``. The top's ECO is a script on release 1.1's
+routed top (``eco/bist_end/top_eco.tcl``) that adds cells in free sites
+and moves none, and both levels have their own sign-off configuration
+(``signoff/deq_node_bist_end.toml``, ``signoff/deq_top_bist_end.toml``)
+with the same locked limits. Release 1.1's configurations stay in the
+tree and are no longer run by ``make signoff`` or CI. The run record is
+:doc:`../runs/bist_end`.
+
 Release 1.1
 -----------
 
