@@ -40,7 +40,9 @@ TOP_BIST_END_RESULTS := $(BUILD)/top/results/asap7/deq_top/bist_end
 TOP_BIST_END_ORFS = $(call closure_orfs,bist_end,NODE_ABSTRACT=$(RPWR_HOLD_VIEWS) \
   NODE_GDS=$(NODE_RPWR_HOLD_RESULTS)/6_final.gds)
 
-bist-end-top: NUM_CORES = $(TOP_CORES)
+# 14 threads, since nothing else runs beside this stage in make signoff
+BIST_END_CORES := 14
+bist-end-top: NUM_CORES = $(BIST_END_CORES)
 bist-end-top: rpwr-hold-top
 	$(STAGE) $(BIST_END_STAMPS)/top_eco \
 	  "mkdir -p $(TOP_BIST_END_RESULTS) && \
