@@ -29,3 +29,117 @@ edge at which those flags fall. Every reader of ``bist_active`` (the
 entry's admission, the load input's ready and STATUS bit 0) then sees BIST
 active until the flags are clear. A start request in the ``bist_end``
 cycle is now refused, one cycle later than before.
+
+Bench
+-----
+
+The test patch adds three cases to the ``bist`` run, which already exists
+at both levels, since the top's design has the twelve runs that the
+sign-off command allows. In cases A and B the source holds back the last
+beat of a sample packet, or of the one-group channel packet that a loaded
+block waits for, and the CONTROL write that starts BIST releases it. The
+bridge takes the write at the first ``ctl_clk`` edge after ``reg_req``
+rises and decides on the start four ``clk`` edges later, and a bank or the
+channel reads ready five edges after its last beat, so the beat is taken
+two edges before that first ``clk`` edge. The bench times it from the rise
+of ``reg_req`` with the measured period. A sweep in a scratch copy from six
+edges early to two late found the start accepted only at that edge, on
+release 1.1's RTL and on the patched RTL alike, and refused at every other
+(the case then fails as refused, so a missed alignment cannot pass). At
+that edge 17 phases of ``ctl_clk`` all failed on release 1.1 and passed on
+the patched RTL.
+
+The third case plants stuck-at bits through the package ``deq_tb_faults``
+of the bench, which the project's macro models read: CH0 of node 1 stuck
+at 0, CH1 of node 3 at 1, RS0 of node 4 at 1 and RS1 of node 6 at 0, armed
+for one BIST. A model finds its node and macro in its own path (``%m``),
+which works for the RTL and for the node netlist's escaped names
+(``\u_channel_mem/u_ch0/u_macro``).
+
+``make bist-end-bench-release`` runs the bench on release 1.1's RTL, and
+``make bist-end-bench-nocompare`` on the patched RTL with BIST's compare
+disabled (``tests/faults/bist_no_compare.patch``). Each passes when the
+``bist`` run fails at both levels with its case's message, and the other
+runs pass. Both passed on the patches of commit 69579e7, unchanged since::
+
+    BENCH FAIL BIST end case A: STATUS 00000000 after BIST: bank 0 reads free with units in the ring (test bist, 62898.217 ns, clk cycle 69578)
+    BENCH FAIL BIST fault case: node 1 STATUS after BIST (1001) reads 00000006, expected 00000022 under mask 000001ff (test bist, 81158.217 ns, clk cycle 89777)
+
+Case A stops the run on release 1.1, so case B was seen to fail there in a
+scratch copy without case A::
+
+    BIST end case B: STATUS 00000000 after BIST: bank 0 reads free with units in the ring
+
+The release check was also run with the patched RTL in the place of
+release 1.1's, and failed as it should::
+
+    bist_end: the bist run on the bist_end RTL of node did not fail with 'BIST end case'
+    bist_end: the bist run on the bist_end RTL of top did not fail with 'BIST end case'
+
+On the patched RTL every run passes at both levels, 9.8 s of runs at the
+top and 10.3 s at the node. The top's function checks on the patched copy
+(``--only design,bench,coverage,mutants``) gave 99.6% of lines and 99.4% of
+branches, and the mutants at 25 of 30 and 18 of 20 in control, the same
+five survivors as release 1.0's top (``signoff/pending``). The node's
+mutants pass.
+
+Base
+----
+
+The build is one fresh clone with an empty ``build/`` on a new machine of
+the same kind, with the default thread counts. ``make rpwr-hold-top``
+rebuilt release 1.0's databases from synthesis (15:53 to 18:51, 2 h 57 min,
+with the bench and function checks of the patched copies beside it),
+passed ``make rpwr-hold-base-check`` on all five digests, and built
+release 1.1's ECOs: the node in 18 minutes, its views in 4, and the top
+in 54 (beside the node's sign-off). Release 1.1's databases equal
+``runs/rpwr_hold.sha256`` on all five entries::
+
+    top/results/asap7/deq_top/rpwr_hold/6_final.odb: OK
+    top/results/asap7/deq_top/rpwr_hold/6_final.v: OK
+    top/results/asap7/deq_top/rpwr_hold/swap.sha256: OK
+
+Top
+---
+
+``eco/bist_end/top_eco.tcl`` gives ``bist_active``'s flop a new next state
+on the routed top of release 1.1: (``bist_accept`` or ``bist_active`` and
+not ``bist_end``) out of reset. It takes ``bist_active`` from the inverter
+that the release already has on the flop's inverting output, ``bist_end``
+inverted from that flop's own inverting output, ``bist_accept`` after the
+buffers that the release put on it, and the reset from the nearest net of
+the core reset's tree that already reaches the bridge. The old next-state
+net keeps its driver, which now drives nothing. The two new cells sit by
+the flop's data pin, legalized with every base cell locked. No hold buffer
+was needed at the 3 ps margin. The trial at placement on release 1.0's top
+(``make bist-end-trial``), whose bridge the first ECO left as it was, gave
+the same cells and the same timing within 7 ps.
+
+.. list-table:: Cells of the top's ECO
+   :header-rows: 1
+
+   * - cell
+     - master
+     - place (um)
+     - function
+   * - ``u_bridge/eco_bist_active_hold``
+     - AO21x1_ASAP7_75t_R
+     - 127.440, 609.930
+     - ``bist_active`` and not ``bist_end``, or ``bist_accept``
+   * - ``u_bridge/eco_bist_active_next``
+     - AND2x2_ASAP7_75t_R
+     - 127.440, 609.660
+     - the same, out of reset, into the flop's D
+
+.. list-table:: New path into ``bist_active``, before routing (placement estimates on the 5 changed nets, release parasitics elsewhere)
+   :header-rows: 1
+
+   * - corner
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - +343.4
+     - +81.6
+   * - FF
+     - +589.4
+     - +26.7
