@@ -30,8 +30,38 @@ routed top (``eco/bist_end/top_eco.tcl``) that adds cells in free sites
 and moves none, and both levels have their own sign-off configuration
 (``signoff/deq_node_bist_end.toml``, ``signoff/deq_top_bist_end.toml``)
 with the same locked limits. Release 1.1's configurations stay in the
-tree and are no longer run by ``make signoff`` or CI. The run record is
+tree and are no longer run by ``make signoff`` or CI; they ran as
+recorded below at the commit tagged ``v1.1`` (d7b85cd). The run record is
 :doc:`../runs/bist_end`.
+
+What was run
+~~~~~~~~~~~~
+
+Everything ran in one fresh clone with an empty ``build/`` on a new
+machine, at commit c6ba81d. It rebuilt release 1.0's databases, which
+passed the base check, and release 1.1's, which equal
+``runs/rpwr_hold.sha256`` on all five digests, and then this ECO. The node
+gave SIGNOFF PASS with 28 checks (``lock`` not applicable). The top gave
+SIGNOFF OPEN with 29 checks passing, ``lock``, ``frozen``, ``equiv``,
+``rtl`` and ``gatesim`` among them, and the mutants open at 25 of 30
+against 26, the same five survivors as before. The top's ECO added 2 cells
+and moved none; setup is +10.2 ps at SS and hold +5.1 ps at FF. The
+``gatesim`` check of both levels runs the ``bist`` run, with its planted
+faults, on the synthesized and the final netlists. Every own check passed
+on the release 1.2 databases, flat timing (+10.0 ps setup, +3.9 ps hold)
+and both bench-failure checks among them. The steps of
+``scripts/signoff_bist_end.sh`` were run by hand, the top's sign-off beside
+the own checks, so ``make signoff`` has not run as one command on this
+release, and ``signoff run --release`` has not run on it.
+
+What is open
+~~~~~~~~~~~~
+
+Open is the top's mutant score, 25 of 30 against 26 (``signoff/pending``),
+as in releases 1.0 and 1.1. Every timing and power figure rests on the
+fakeram's model and is an estimate. The stale comment in
+``constraints/deq_top_nodes.sdc`` named under release 1.1 still waits for
+the next base change.
 
 Release 1.1
 -----------

@@ -143,3 +143,109 @@ the same cells and the same timing within 7 ps.
    * - FF
      - +589.4
      - +26.7
+
+Every signal net was routed again, as in ECO ``rpwr_hold``, whose route of
+the changed nets alone had stopped with DRT-1231 on this top. The router
+took five passes (10,011, 681, 326, 12 and 0 markers) on 14 threads, and
+the ECO step ran 25 minutes from release 1.1's database to the written
+fill. In the step's own timing on the extracted top, setup was +14.6 ps in
+``func`` and hold +5.1 ps in every mode, so the release's flavor swaps
+found nothing to change (0 cells to SLVT, 0 slower). The stage took 40
+minutes to GDS. ``runs/bist_end.sha256`` holds the digests of its final
+database, netlist and swap mark, which ``make bist-end-compare`` checks
+after a rebuild.
+
+.. list-table:: The top before and after the ECO, in sign-off
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - cells added, moved
+     - 64, 0 (against release 1.0)
+     - 2, 0 (against release 1.1)
+   * - nets routed again
+     - every signal net
+     - every signal net, 7 touched by the change
+   * - setup at SS, ``func``
+     - +11.7 ps
+     - +10.2 ps
+   * - hold at FF
+     - +5.8 ps
+     - +5.1 ps
+
+Sign-off
+--------
+
+Both configurations ran in the fresh clone at c6ba81d with ``--record``.
+The specification's locked limits were beside the clone for the top's
+run, not yet for the node's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - checks
+   * - ``signoff/deq_node_bist_end.toml`` (-j 4, beside release 1.1's top ECO)
+     - SIGNOFF PASS
+     - 28 pass, ``gatesim`` 22 of 22 among them; ``lock``, ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not applicable
+   * - ``signoff/deq_top_bist_end.toml`` (-j 11, beside the own checks)
+     - SIGNOFF OPEN
+     - 29 pass (``lock``, ``frozen``, ``equiv``, ``rtl``, ``gatesim`` 24 of 24, ``slack``, ``routing``, ``lvs``, ``drc``, ``ir``, ``goals``); mutants open at 25 of 30
+
+Its lines::
+
+    PASS  gatesim      24 of 24 items passed, 425 s
+    PASS  drc          3 of 3 items passed, 2486 s
+    OPEN  mutants      1 of 2 items passed, 1174 s
+    SIGNOFF OPEN deq_top_bist_end (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+The gate-level ``bist`` runs (synthesized and final netlists, three random
+starts and all ones) pass only if every planted fault is reported in its
+node and macro, so they show BIST's failure report on both levels'
+netlists. At the node the netlist is the node's own, where the models match
+the escaped instance names; at the top the nodes run as RTL.
+
+Own checks
+----------
+
+The steps of ``scripts/signoff_bist_end.sh`` were run by hand in the same
+clone, the top's sign-off beside the checks that do not read it, to fit
+the time. Every one passed: both bench-failure checks, floorplan of both
+levels, SLVT share, hops, reset from an unknown state, scan shift through
+all nine chains, flat timing, the IR sum and maps, and the hand-off.
+
+.. list-table:: Flat timing of the release 1.2 top with release 1.1's node
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +10.0
+     - +12.8
+   * - shift
+     - SS
+     - +147.4
+     - +30.6
+   * - func
+     - FF
+     - +163.7
+     - +3.9
+   * - shift
+     - FF
+     - +413.2
+     - +7.8
+
+The bump-to-instance drop at 1.25x peak power is VDD 1.441% and VSS 1.769%
+(node 0.476%), as in release 1.1.
+
+Not run
+-------
+
+``make signoff`` has not run as one command on release 1.2, and neither
+has ``signoff run --release`` on its two configurations. CI ran from a
+fresh clone of 945bea0 as recorded in :doc:`runs`.

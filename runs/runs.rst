@@ -420,3 +420,30 @@ for the bench, coverage and mutants, :doc:`function`.
      - not read
      - not read
      - not read
+   * - release 1.2, base rebuilt from a fresh clone on a new machine (``make rpwr-hold-top``), release 1.0's and release 1.1's digests equal
+     - both
+     - release 1.1's final databases, 4 h 13 min with the function checks and the node's sign-off beside it (:doc:`bist_end`)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - release 1.2, top ECO ``bist_end`` on release 1.1's top (2 cells, every signal net routed again, 14 threads)
+     - top
+     - routed, 0 markers after five passes, no flavor swap (:doc:`bist_end`)
+     - +14.6 (step's own timing)
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - not read
+   * - release 1.2, node sign-off (``signoff/deq_node_bist_end.toml``, release 1.1's node, release 1.2's bench)
+     - node
+     - SIGNOFF PASS, 28 checks (``lock`` not applicable), gatesim with the planted faults among them
+     - +11.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,998

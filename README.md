@@ -9,71 +9,69 @@ streams, the register bridge and the residual power sums. The
 specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst).
 
-![routed top after ECO rpwr_hold: nodes, spine cells and the ECO's cells](runs/rpwr_hold_top.png)
+![routed top of release 1.2: nodes, spine cells and the ECO's cells](runs/bist_end_top.png)
 
-The routed top after ECO `rpwr_hold` (its `rpwr_hold` variant, built by
-the ECO scripts of commit 822780d, the fifth version in
-[runs/rpwr_hold.rst](runs/rpwr_hold.rst)): the eight nodes in two
-columns (blue), the spine's flops (green), buffers (orange) and logic
-(grey), and the ECO's 64 cells as magenta marks by the bridge, by the
-residual power sums and, half way between them, the access's repeater.
-Release 1.0's picture is [runs/top_closure.png](runs/top_closure.png).
+The routed top of release 1.2, after ECO `bist_end` (`make
+bist-end-image`, build of c6ba81d): the eight nodes in two columns
+(blue), the spine's flops (green), buffers (orange) and logic (grey), and
+the ECO's two cells as a magenta mark by the bridge. Release 1.1's
+picture is [runs/rpwr_hold_top.png](runs/rpwr_hold_top.png), release
+1.0's [runs/top_closure.png](runs/top_closure.png).
 
 ## Status
 
-Release 1.1 is the commit tagged `v1.1`. It makes the residual power
-read atomic (RPWR_HI returns bits taken with the RPWR_LO read, with a
-held flag in bit 31; [doc/interface.rst](doc/interface.rst), section
-"Register map") as a functional ECO on release 1.0's final databases,
-which `make` still builds and which are checked against
-[runs/release_1.0.sha256](runs/release_1.0.sha256) first. Its figures
-come from the node's ECO of 1346d67 and the top's of 822780d, which a
-clean checkout reproduced exactly; they rest on the fakeram's model and
-are estimates. The release note is [doc/release.rst](doc/release.rst).
+Release 1.2 mends the end of BIST at the top: a BIST start accepted in
+the cycle in which a block became ready let that block run on BIST's
+patterns, with its bank reading free. `bist_active` now falls in the cycle
+after `bist_end`, with the flags that BIST's end clears, so such a block is
+dropped ([doc/interface.rst](doc/interface.rst), section "Where requests
+meet"). It is a functional ECO (`bist_end`) on release 1.1's final top;
+the node is release 1.1's. The bench's `bist` run gains the two cases
+that reach that cycle and a BIST with a stuck-at bit planted in one macro
+of each kind, which must be reported in exactly that node and macro. The
+release note is [doc/release.rst](doc/release.rst), the run record
+[runs/bist_end.rst](runs/bist_end.rst). Its figures come from commit
+c6ba81d, built from a fresh clone with an empty `build/`; they rest on
+the fakeram's model and are estimates.
 
-* **Node: signed off.** `signoff run signoff/deq_node_rpwr_hold.toml`
-  gave SIGNOFF PASS (29 checks, `frozen`, `equiv` and `rtl` among them),
-  and SIGNOFF PASS with `--release` (30 checks). 32 cells added, none
-  moved, 192 nets rerouted; setup +11.0 ps at SS, hold +3.6 ps at FF.
+* **Node: signed off.** `signoff run signoff/deq_node_bist_end.toml`
+  (release 1.1's node with release 1.2's bench) gave SIGNOFF PASS with 28
+  checks, `gatesim` among them, whose `bist` run on the final netlist
+  shows the planted faults reported; `lock` was not applicable there.
+  Setup +11.0 ps at SS, hold +3.6 ps at FF, as in release 1.1.
 * **Top: every check but the mutants.** `signoff run
-  signoff/deq_top_rpwr_hold.toml` on the ECO of 822780d gave SIGNOFF OPEN:
-  29 checks pass (`frozen`, `equiv`, `rtl`, `electrical`, `slack`,
-  `routing`, `lvs`, `drc`, `ir` and `goals` among them), and the mutants
-  (25 of 30 against 26, the same five survivors as release 1.0) stay open
-  in [signoff/pending](signoff/pending). 64 cells added, none moved;
-  setup +11.7 ps at SS, hold +5.8 ps at FF.
-* **Own checks: all pass** on the ECO's databases (IR sum, floorplan,
-  SLVT, hops, reset from an unknown state, scan shift, flat timing, pin
-  order, hand-off). The hand-off built twice gave the same manifest,
-  [runs/rpwr_hold_handoff.tsv](runs/rpwr_hold_handoff.tsv).
-* The top's `--release` run on the same ECO: SIGNOFF FAIL on the mutants
-  alone, 30 checks passing, as release 1.0's top.
-* **`make signoff` from a clean checkout: exit 0**, in two sittings of one
-  fresh clone with an empty `build/` and the default thread counts. The
-  first (8567a6f) rebuilt release 1.0's databases in 2 h 21 min and passed
-  the base check on all five digests, and was stopped in the node's ECO
-  stage. The second (the clone brought to 6ac170c, records only after
-  8567a6f) found the base's stamps up to date and built the ECOs, both
-  sign-offs, every own check and the hand-off in 2 h 13 min. Its ECO
-  databases and hand-off manifest equal the committed digests (`make
-  rpwr-hold-compare`), and `runs/signoff.csv` and the IR maps came out
-  unchanged. Its two sign-offs passed 28 checks each, with `lock` not
-  applicable, since the specification's locked limits were not beside
-  the fresh clone; with them in place, `signoff run --release` in that
-  build passed `lock`: node SIGNOFF PASS (30 checks), top SIGNOFF FAIL on
-  the mutants alone (30 checks pass) ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)).
-* CI (`bash .ci/run`) passed from a fresh clone of the tagged commit
-  d7b85cd with an empty `HOME`: 11 of 11 steps, 13.5 minutes.
+  signoff/deq_top_bist_end.toml` gave SIGNOFF OPEN: 29 checks pass
+  (`lock`, `frozen`, `equiv`, `rtl`, `gatesim`, `slack`, `routing`, `lvs`,
+  `ir` and `goals` among them), and the mutants (25 of 30 against 26, the
+  same five survivors as release 1.0) stay open in
+  [signoff/pending](signoff/pending). 2 cells added, none moved, no hold
+  buffer and no flavor swap needed; setup +10.2 ps at SS, hold +5.1 ps at FF.
+* **Own checks: all pass** on the release 1.2 databases: floorplan,
+  SLVT, hops, reset from an unknown state, scan shift through all nine
+  chains, and flat timing (func SS setup +10.0 ps, FF hold +3.9 ps; shift
+  +147.4 / +7.8 ps), and the bump-to-instance drop at 1.25x (VDD 1.441%, VSS 1.769%, node 0.476%). The hand-off of release 1.2 had not finished at this commit
+* The bench's failure cases: `make bist-end-bench-release` (release
+  1.1's RTL fails the `bist` run in BIST end case A at both levels) and
+  `make bist-end-bench-nocompare` (BIST's compare disabled fails it in the
+  BIST fault case) pass; the release check fails, as it should, on the
+  patched RTL.
+* Not run on release 1.2: `make signoff` as one command (its script's
+  steps were run by hand in the fresh clone, the top's sign-off beside the
+  own checks) and `signoff run --release`.
+* Release 1.1 (tag `v1.1`, d7b85cd) and its configurations
+  `signoff/deq_*_rpwr_hold.toml` stay in the tree; `make signoff` and CI
+  now run release 1.2's, which include release 1.1's patches and ECOs.
 * Known stale comment: `constraints/deq_top_nodes.sdc` still says that the
   nodes' views carry no transition limit and names a removed ECO round. It
   is an input of release 1.0's frozen stages, so it waits for the next
   base change.
 
-Release 1.0 is the commit tagged `v1.0`, with figures from commit
+Release 1.1 is described in [doc/release.rst](doc/release.rst) and
+[runs/rpwr_hold.rst](runs/rpwr_hold.rst). Release 1.0 is the commit tagged `v1.0`, with figures from commit
 777e59f, reproduced exactly by `make signoff` from a clean checkout of
 1b5effd. Its node is signed off; its top reads SIGNOFF OPEN with the
 mutants alone open. The rest of this README gives release 1.0's figures
-unless a row names release 1.1.
+unless a row names release 1.1 or 1.2.
 
 Open items:
 
@@ -136,7 +134,7 @@ figures equal those of every run since commit fa32866.
 | DRC, LVS, routing | clean | node 0 markers; top 0 violations in the 437 of 2,184 windows that the tool drew; LVS and routing met | sign-off, 777e59f | met |
 | crossings | listed | node 2 of 2, top 7 of 7 | sign-off, 777e59f | met |
 | scan | full scan | node 8 chains, top 9 chains (4,384 to 4,392 flops each through the nodes, 93 on `ctl_clk`), every chain shifted through | `make check-scan-shift`, 777e59f | met |
-| memory BIST on the final netlist | passes | bench run `bist` on both levels' netlists | gatesim, 777e59f | met |
+| memory BIST on the final netlist | passes | release 1.2: bench run `bist` on both levels' synthesized and final netlists, from three random starts and all ones, with four planted stuck-at bits (one in each macro kind) reported in exactly their node and macro bit of STATUS and every other node passing | gatesim in the release 1.2 sign-offs, c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met |
 | coverage | 90% lines and branches | top 98.9% and 98.5%, node 98.1% and 97.2% | sign-off, 777e59f | met |
 | mutants | 26 of 30, 14 of 20 in control | node 29 and 17; top 25 and 18 | sign-off, 777e59f ([runs/function.rst](runs/function.rst)) | open at the top (`signoff/pending`) |
 | flat timing across the hierarchy | met | func SS setup +7.0 ps, shift +146.9 ps; hold func FF +3.8 ps, shift FF +6.4 ps | `make check-flat-timing`, 777e59f | met |
@@ -148,6 +146,9 @@ figures equal those of every run since commit fa32866.
 | release 1.1, top ECO (`rpwr_hold`) | every check but the mutants | SIGNOFF OPEN: 29 pass (`frozen`, `equiv`, `rtl`, `electrical` among them), mutants open (25 of 30); 64 cells added, 0 moved, 18,641 nets rerouted; setup +11.7 ps, hold +5.8 ps | `signoff run signoff/deq_top_rpwr_hold.toml` on the top ECO of 822780d ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met but the mutants (`signoff/pending`) |
 | release 1.1, build from a clean checkout | `make signoff` exits 0 | exit 0; ECO databases and hand-off manifest equal to `runs/rpwr_hold.sha256` and `runs/rpwr_hold_handoff.tsv`; node SIGNOFF PASS, top SIGNOFF OPEN on the mutants alone (28 checks each, `lock` not applicable); every own check passed; `--release` node PASS (30), top FAIL on the mutants alone (30 pass), `lock` passing | `make signoff`, one clean clone in two sittings (8567a6f: base 2 h 21 min; 6ac170c: ECOs, sign-offs and own checks 2 h 13 min), then `signoff run --release` in that build ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met but the mutants |
 | release 1.1, own checks | every one passes | IR sum (VDD 1.441%, VSS 1.769%), floorplan, SLVT, hops, reset from an unknown state, scan shift, flat timing (func SS setup +12.0 ps, FF hold +3.9 ps; shift +146.3 / +7.3 ps), hand-off and its check pass; a second hand-off build gave the same manifest | own checks on the ECO databases of 822780d ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met |
+| release 1.2, node (release 1.1's node, release 1.2's bench) | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`gatesim`, `frozen`, `equiv`, `rtl` among them; `lock` not applicable); setup +11.0 ps, hold +3.6 ps | `signoff run signoff/deq_node_bist_end.toml`, fresh clone at c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met |
+| release 1.2, top ECO (`bist_end`) | every check but the mutants | SIGNOFF OPEN: 29 pass (`lock`, `frozen`, `equiv`, `rtl`, `gatesim`, `slack`, `drc` among them), mutants open (25 of 30); 2 cells added, 0 moved; setup +10.2 ps, hold +5.1 ps; power 332.1 mW | `signoff run signoff/deq_top_bist_end.toml` on the top ECO of c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met but the mutants (`signoff/pending`) |
+| release 1.2, own checks | every one passes | bench-failure checks, IR sum (VDD 1.441%, VSS 1.769%), floorplan, SLVT, hops, reset from an unknown state, scan shift, flat timing (func SS setup +10.0 ps, FF hold +3.9 ps; shift +147.4 / +7.8 ps) pass; hand-off not finished at this commit | own checks on the release 1.2 databases, c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met |
 
 ## Node views and the top's flow
 
@@ -208,21 +209,28 @@ It checks the locked limits, the design rules, every testbench run,
 coverage and mutants at both levels, the model's self-test, the node flow
 through global placement with its constraint and supply checks, the early
 sign-off of both levels, and the floorplan and scan check of the placed
-node. It passed from a clean clone of commit 777e59f (9 steps passed,
-0 failed, 13 minutes with the top's release run beside it).
+node, and the bench and coverage of release 1.2's patched copies at both
+levels. It passed from a clean clone of commit d7b85cd (release 1.1, 11
+steps, 13.5 minutes); for release 1.2 it has not run yet.
 
-`make signoff` builds release 1.1: release 1.0's databases as below,
-their check against `runs/release_1.0.sha256`, the patched copies and
-their synthesis, the node's and then the top's ECO stage
-(`eco/rpwr_hold/rpwr_hold.mk`) and the node's views between them, the
-ECO configurations' supply tables, and then `scripts/signoff_rpwr_hold.sh`,
-which runs the sign-off command on both ECO configurations, the own checks
-on the ECO's databases and `make handoff` from them. `make
-rpwr-hold-bench-release` shows the patched bench failing on the release
-1.0 RTL. `make rpwr-hold-compare` holds a rebuild's ECO databases to
-`runs/rpwr_hold.sha256` and its hand-off manifest to
-`runs/rpwr_hold_handoff.tsv`, the digests of the build that gave the
-release 1.1 figures; a difference is reported, not a sign-off failure.
+`make signoff` builds release 1.2: release 1.0's databases as below,
+their check against `runs/release_1.0.sha256`, release 1.1's ECO stages
+(`eco/rpwr_hold/rpwr_hold.mk`), the top's ECO stage of release 1.2
+(`eco/bist_end/bist_end.mk`) on release 1.1's top, the patched copies'
+synthesis and the configurations' supply tables, and then
+`scripts/signoff_bist_end.sh`, which runs the sign-off command on release
+1.1's node and release 1.2's top with release 1.2's bench, the two
+bench-failure checks (`make bist-end-bench-release`, `make
+bist-end-bench-nocompare`), the own checks on the final databases and
+`make handoff` from them. `make bist-end-compare` holds a rebuild's top
+to `runs/bist_end.sha256` and its hand-off manifest to
+`runs/bist_end_handoff.tsv`; a difference is reported, not a sign-off
+failure. For release 1.2 that script's steps were run by hand in one
+fresh clone, the top's sign-off beside the own checks, to fit the time;
+`make signoff` as one command has not run on it
+([runs/bist_end.rst](runs/bist_end.rst)). Release 1.1's targets
+(`make rpwr-hold-signoff`, `make rpwr-hold-compare`) stay, and ran as
+recorded at the commit tagged `v1.1` (d7b85cd).
 
 `make signoff-1.0` rebuilds release 1.0's levels to GDS (the node with its ECO stage,
 `make node-eco`, and its views, the top with `make top-closure-eco`),
