@@ -214,7 +214,8 @@ The steps of ``scripts/signoff_bist_end.sh`` were run by hand in the same
 clone, the top's sign-off beside the checks that do not read it, to fit
 the time. Every one passed: both bench-failure checks, floorplan of both
 levels, SLVT share, hops, reset from an unknown state, scan shift through
-all nine chains, flat timing, the IR sum and maps, and the hand-off.
+all nine chains, flat timing, and the IR sum and maps. The hand-off
+had not finished at this record's commit.
 
 .. list-table:: Flat timing of the release 1.2 top with release 1.1's node
    :header-rows: 1
@@ -247,5 +248,5 @@ Not run
 -------
 
 ``make signoff`` has not run as one command on release 1.2, and neither
-has ``signoff run --release`` on its two configurations. CI ran from a
-fresh clone of 945bea0 as recorded in :doc:`runs`.
+has ``signoff run --release`` on its two configurations. CI from a fresh
+clone of 945bea0 had not finished at this record's commit.
