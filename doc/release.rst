@@ -49,7 +49,8 @@ and moved none; setup is +10.2 ps at SS and hold +5.1 ps at FF. The
 ``gatesim`` check of both levels runs the ``bist`` run, with its planted
 faults, on the synthesized and the final netlists. Every own check passed
 on the release 1.2 databases, flat timing (+10.0 ps setup, +3.9 ps hold)
-and both bench-failure checks among them. The steps of
+both bench-failure checks and the hand-off among them. CI passed from a
+fresh clone of 945bea0, 11 of 11 steps. The steps of
 ``scripts/signoff_bist_end.sh`` were run by hand, the top's sign-off beside
 the own checks, so ``make signoff`` has not run as one command on this
 release, and ``signoff run --release`` has not run on it.

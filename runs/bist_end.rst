@@ -214,8 +214,9 @@ The steps of ``scripts/signoff_bist_end.sh`` were run by hand in the same
 clone, the top's sign-off beside the checks that do not read it, to fit
 the time. Every one passed: both bench-failure checks, floorplan of both
 levels, SLVT share, hops, reset from an unknown state, scan shift through
-all nine chains, flat timing, and the IR sum and maps. The hand-off
-had not finished at this record's commit.
+all nine chains, flat timing, the IR sum and maps, and the hand-off and
+its check (manifest ``runs/bist_end_handoff.tsv``, in which the node's
+files equal release 1.1's).
 
 .. list-table:: Flat timing of the release 1.2 top with release 1.1's node
    :header-rows: 1
@@ -248,5 +249,7 @@ Not run
 -------
 
 ``make signoff`` has not run as one command on release 1.2, and neither
-has ``signoff run --release`` on its two configurations. CI from a fresh
-clone of 945bea0 had not finished at this record's commit.
+has ``signoff run --release`` on its two configurations. CI (``bash
+.ci/run``) passed from a fresh clone of 945bea0 with an empty ``HOME``, 11
+of 11 steps in 17 minutes, the patched copies' benches and coverage at
+both levels among them.

@@ -447,3 +447,21 @@ for the bench, coverage and mutants, :doc:`function`.
      - 0
      - 0
      - 5,998
+   * - release 1.2, top sign-off (``signoff/deq_top_bist_end.toml``) and own checks on the ECO of c6ba81d
+     - top
+     - SIGNOFF OPEN, 29 pass, mutants open (25 of 30); every own check and the hand-off pass (:doc:`bist_end`)
+     - +10.2
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 5,170
+   * - CI (``bash .ci/run``) from a fresh clone of 945bea0 with an empty ``HOME``
+     - both
+     - 11 of 11 steps passed in 17 min, release 1.2's patched copies' benches and coverage at both levels among them (:doc:`bist_end`)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read

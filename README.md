@@ -49,7 +49,8 @@ the fakeram's model and are estimates.
 * **Own checks: all pass** on the release 1.2 databases: floorplan,
   SLVT, hops, reset from an unknown state, scan shift through all nine
   chains, and flat timing (func SS setup +10.0 ps, FF hold +3.9 ps; shift
-  +147.4 / +7.8 ps), and the bump-to-instance drop at 1.25x (VDD 1.441%, VSS 1.769%, node 0.476%). The hand-off of release 1.2 had not finished at this commit
+  +147.4 / +7.8 ps), and the bump-to-instance drop at 1.25x (VDD 1.441%, VSS 1.769%, node 0.476%). The hand-off was built and passed its check; its
+  manifest is [runs/bist_end_handoff.tsv](runs/bist_end_handoff.tsv)
 * The bench's failure cases: `make bist-end-bench-release` (release
   1.1's RTL fails the `bist` run in BIST end case A at both levels) and
   `make bist-end-bench-nocompare` (BIST's compare disabled fails it in the
@@ -148,7 +149,7 @@ figures equal those of every run since commit fa32866.
 | release 1.1, own checks | every one passes | IR sum (VDD 1.441%, VSS 1.769%), floorplan, SLVT, hops, reset from an unknown state, scan shift, flat timing (func SS setup +12.0 ps, FF hold +3.9 ps; shift +146.3 / +7.3 ps), hand-off and its check pass; a second hand-off build gave the same manifest | own checks on the ECO databases of 822780d ([runs/rpwr_hold.rst](runs/rpwr_hold.rst)) | met |
 | release 1.2, node (release 1.1's node, release 1.2's bench) | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`gatesim`, `frozen`, `equiv`, `rtl` among them; `lock` not applicable); setup +11.0 ps, hold +3.6 ps | `signoff run signoff/deq_node_bist_end.toml`, fresh clone at c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met |
 | release 1.2, top ECO (`bist_end`) | every check but the mutants | SIGNOFF OPEN: 29 pass (`lock`, `frozen`, `equiv`, `rtl`, `gatesim`, `slack`, `drc` among them), mutants open (25 of 30); 2 cells added, 0 moved; setup +10.2 ps, hold +5.1 ps; power 332.1 mW | `signoff run signoff/deq_top_bist_end.toml` on the top ECO of c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met but the mutants (`signoff/pending`) |
-| release 1.2, own checks | every one passes | bench-failure checks, IR sum (VDD 1.441%, VSS 1.769%), floorplan, SLVT, hops, reset from an unknown state, scan shift, flat timing (func SS setup +10.0 ps, FF hold +3.9 ps; shift +147.4 / +7.8 ps) pass; hand-off not finished at this commit | own checks on the release 1.2 databases, c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met |
+| release 1.2, own checks | every one passes | bench-failure checks, IR sum (VDD 1.441%, VSS 1.769%), floorplan, SLVT, hops, reset from an unknown state, scan shift, flat timing (func SS setup +10.0 ps, FF hold +3.9 ps; shift +147.4 / +7.8 ps) pass; the hand-off and its check pass | own checks on the release 1.2 databases, c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met |
 
 ## Node views and the top's flow
 
@@ -210,8 +211,9 @@ coverage and mutants at both levels, the model's self-test, the node flow
 through global placement with its constraint and supply checks, the early
 sign-off of both levels, and the floorplan and scan check of the placed
 node, and the bench and coverage of release 1.2's patched copies at both
-levels. It passed from a clean clone of commit d7b85cd (release 1.1, 11
-steps, 13.5 minutes); for release 1.2 it has not run yet.
+levels. It passed from a fresh clone of commit 945bea0 (release 1.2's
+ECO, bench and CI script) with an empty `HOME`: 11 of 11 steps in 17
+minutes, beside the top's sign-off and hand-off.
 
 `make signoff` builds release 1.2: release 1.0's databases as below,
 their check against `runs/release_1.0.sha256`, release 1.1's ECO stages
