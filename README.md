@@ -20,7 +20,8 @@ picture is [runs/rpwr_hold_top.png](runs/rpwr_hold_top.png), release
 
 ## Status
 
-Release 1.2 mends the end of BIST at the top: a BIST start accepted in
+Release 1.2 is the commit tagged `v1.2`. It mends the end of BIST at the
+top: a BIST start accepted in
 the cycle in which a block became ready let that block run on BIST's
 patterns, with its bank reading free. `bist_active` now falls in the cycle
 after `bist_end`, with the flags that BIST's end clears, so such a block is
