@@ -465,3 +465,12 @@ for the bench, coverage and mutants, :doc:`function`.
      - not read
      - not read
      - not read
+   * - release 1.2, bench failure checks (``make bist-end-bench-release``, ``make bist-end-bench-nocompare``, and the release check on the mended RTL) on the patches of 69579e7
+     - both
+     - both checks pass (``bist`` fails with its case's message at both levels); the release check fails on the mended RTL, as it should (:doc:`bist_end`)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read

@@ -59,7 +59,8 @@ the fakeram's model and are estimates.
   patched RTL.
 * Not run on release 1.2: `make signoff` as one command (its script's
   steps were run by hand in the fresh clone, the top's sign-off beside the
-  own checks) and `signoff run --release`.
+  own checks) and `signoff run --release`; both stand in
+  [signoff/pending](signoff/pending).
 * Release 1.1 (tag `v1.1`, d7b85cd) and its configurations
   `signoff/deq_*_rpwr_hold.toml` stay in the tree; `make signoff` and CI
   now run release 1.2's, which include release 1.1's patches and ECOs.
@@ -151,6 +152,10 @@ figures equal those of every run since commit fa32866.
 | release 1.2, node (release 1.1's node, release 1.2's bench) | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`gatesim`, `frozen`, `equiv`, `rtl` among them; `lock` not applicable); setup +11.0 ps, hold +3.6 ps | `signoff run signoff/deq_node_bist_end.toml`, fresh clone at c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met |
 | release 1.2, top ECO (`bist_end`) | every check but the mutants | SIGNOFF OPEN: 29 pass (`lock`, `frozen`, `equiv`, `rtl`, `gatesim`, `slack`, `drc` among them), mutants open (25 of 30); 2 cells added, 0 moved; setup +10.2 ps, hold +5.1 ps; power 332.1 mW | `signoff run signoff/deq_top_bist_end.toml` on the top ECO of c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met but the mutants (`signoff/pending`) |
 | release 1.2, own checks | every one passes | bench-failure checks, IR sum (VDD 1.441%, VSS 1.769%), floorplan, SLVT, hops, reset from an unknown state, scan shift, flat timing (func SS setup +10.0 ps, FF hold +3.9 ps; shift +147.4 / +7.8 ps) pass; the hand-off and its check pass | own checks on the release 1.2 databases, c6ba81d ([runs/bist_end.rst](runs/bist_end.rst)) | met |
+| release 1.2, bench failure cases | fail on the bad RTL | release 1.1's RTL fails `bist` in BIST end case A, the RTL with BIST's compare disabled fails it in the BIST fault case, at both levels; the release check fails on the mended RTL | `make bist-end-bench-release`, `make bist-end-bench-nocompare`, patches of 69579e7 ([runs/bist_end.rst](runs/bist_end.rst)) | met |
+| release 1.2, build from a clean checkout | `make signoff` exits 0 | not run as one command; its script's steps run by hand in a fresh clone at c6ba81d, all passing but the top's mutants | hand-run steps of `scripts/signoff_bist_end.sh` ([runs/bist_end.rst](runs/bist_end.rst)) | open (`signoff/pending`) |
+| release 1.2, release bars (`--release`) | nothing open | not run | none | open (`signoff/pending`) |
+| release 1.2, CI | passes | 11 of 11 steps, 17 min, empty `HOME` | `bash .ci/run`, fresh clone of 945bea0 | met |
 
 ## Node views and the top's flow
 
